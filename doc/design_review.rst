@@ -1,0 +1,187 @@
+Diadem-PCS design review
+========================
+
+The plan of Diadem-PCS was reviewed twice before design work began. Both
+reviews worked concrete cases through the plan on paper, and nothing was
+simulated or built. Every finding below was fixed in the plan, which is now the
+specification, and no requirement was eased to close one. The last column names
+the testbench run or signoff check that covers the fix. None of these had been
+run when the findings were closed.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 34 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - On an idle line, packet lock can settle at a wrong bit offset that
+       codeword lock never leaves. About 37 of the 149 wrong offsets carry
+       valid headers (``01`` or ``10``) in every packet, and slipping from a
+       random start reaches one of them first about 97% of the time. A swap of
+       the pair tag cannot move the bit offset.
+     - serious
+     - After packet lock, 16 nonzero syndromes in a row mean that both pair
+       phases have failed. Packet lock is then dropped and the offset slips by
+       one bit. With codeword lock, 16 nonzero syndromes in a row drop both
+       locks.
+     - ``bringup_idle``
+   * - 2
+     - With bank reads issued at grant, the staged codeword is overwritten at
+       line rate. Codeword n is staged in cycles 5 to 7 but released in cycles
+       20 and 21, and codeword n+1, granted in cycle 17, overwrites it.
+     - serious
+     - The two reads of a codeword are issued in the lane's slots at fixed
+       offsets just before release, and a read always wins its slot. A write
+       that meets a read waits in a one-entry buffer for at most two slots.
+       Each lane stages one codeword.
+     - ``workload`` (all lanes at line rate), ``ppm_fast``
+   * - 3
+     - The 500 ps output budget of the link ports was read against the full
+       core_clk insertion. Insertion (550 ps) and clock-to-Q (72 ps) alone
+       exceed the 470 ps left in the cycle, and the path to the pin missed by
+       about 200 ps.
+     - serious
+     - Port budgets count from the mean clock arrival at the port registers,
+       and every port register must be within 30 ps of that mean. The core_clk
+       insertion is split as 250 ps of tile trunk, 250 ps inside a lane and
+       500 ps to the top's registers.
+     - Tile signoff timing (port budgets, port register skew) and the flat
+       clock skew check
+   * - 4
+     - The top strip was too low for the wires crossing its center. About 864
+       wires cross the cut beside the decoder, and with a 35 um strip and an
+       SRAM bank on the cut, M4 and M6 would be 83% to over 100% used.
+     - serious
+     - The strip height is set by the worst cut at about 55% track use with no
+       SRAM on it, which gives about 50 um. The banks stand clear of the center
+       cut and the die is near 566 by 144 um.
+     - Tile global route with zero overflow, and its congestion map
+   * - 5
+     - A lane disabled by closing its clock gates, with synchronous resets
+       behind them, freezes its outputs and is never reset.
+     - serious
+     - Disabling a lane is a reset. Each gate's enable is the lane enable or
+       that domain's reset. The resets are asserted before the gates close and
+       held for 8 cycles of each clock after they open. The top masks the
+       lane's valid and ready with its own copy of the enable.
+     - ``lane_enable``
+   * - 6
+     - A transmit reset between the two packets of a codeword misframes the
+       lane. With one packet per buffer entry, packet B lands in slot 0 after
+       the reset is released.
+     - serious
+     - A transmit buffer entry holds a whole codeword and is written in one
+       cycle. A tx reset flushes the whole transmit path.
+     - ``reset_tx``
+   * - 7
+     - Error counters on cfg_clk miss events that last one core cycle, about
+       half of them.
+     - moderate
+     - The counters run on core_clk and are read synchronously from cfg_clk.
+     - ``line_errors``, ``axi_collide``
+   * - 8
+     - The receive latency could not be observed by the testbench and was not
+       constant to the cycle.
+     - moderate
+     - Each lane has a minimum and a maximum receive delay register (buffer
+       read to port), read over AXI4-Lite. The constant delay is claimed for
+       the FEC part only. The SerDes-to-port delay follows the rx_clk phase,
+       and its range is not yet given in the specification.
+     - Every testbench run (figure ``rx_latency_cycles`` and the
+       SerDes-to-port check)
+   * - 9
+     - The plan allowed 17,000 top instances, while the listed units need about
+       20,000 before repeaters and hold buffers.
+     - moderate
+     - The top is estimated again unit by unit at the first synthesis. Nothing
+       is padded and no function is cut.
+     - Cell report of the first synthesis, in the run records
+   * - 10
+     - The rx insertion target of 150 ps contradicted the 350 ps of the clock
+       table and would not have removed the hold fix. The 60 ps input hold
+       needs about 118 ps of data delay even at 150 ps.
+     - moderate
+     - The rx and tx insertion is 200 to 350 ps. The 30 SerDes receive inputs
+       get delay cells of about the insertion, checked at the fast corner.
+       Setup has about 1.1 ns of room at the slow corner.
+     - Tile signoff hold at the fast corner on ``sd_rx_data``
+   * - 11
+     - If the link layer stops after an odd number of packets, the lone packet
+       can wait in the packer without bound.
+     - minor
+     - When the transmit buffer is empty and the packer holds a complete
+       packet and no dword of the next, the packet is paired with an idle
+       packet and sent.
+     - ``odd_stop``
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 34 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 12
+     - A tx reset or a lane disable inside a group of four misaligns every
+       later transmit packet. The packer starts counting again while the link
+       layer carries on mid-group, and primitives then go out as data.
+     - serious
+     - The top counts the dwords accepted at each tile port modulo four and
+       keeps the count through a tx reset or a disable. Once the lane's
+       transmit path is flushed, the relay is flushed too and the dwords that
+       complete the interrupted group are discarded.
+     - ``reset_tx``, ``lane_enable``
+   * - 13
+     - The uncorrectable test compared the root count with the degree of
+       Lambda and passed some corrupt codewords as good. A four-symbol error
+       with S_0 = s and S_1 = S_2 = S_3 = 0 gives degree 0 and no roots. About
+       2.6e-5 of three-symbol errors give degree 1 and one root with a
+       register length of 2.
+     - serious
+     - A codeword is uncorrectable when the root count differs from the
+       Berlekamp-Massey register length, or that length exceeds 2. Both
+       syndrome patterns are directed tests.
+     - ``line_errors`` and the reference model's tests
+   * - 14
+     - The asynchronous assertion of a reset reached the data inputs of
+       running flops with synchronous reset. A reset falling just before a
+       core_clk edge could reset some flops and not others, and the lane's
+       ready could go metastable.
+     - serious
+     - The output of every reset synchronizer passes two more flops without
+       asynchronous clear before it reaches a functional flop or a clock-gate
+       enable. Assertion is then synchronous as well as release.
+     - Signoff crossing check of the reset scheme (synchronizer structure) and
+       the reset runs. RTL simulation cannot show the hazard itself.
+   * - 15
+     - A core reset on its own withdrew a pending AXI4-Lite response, with
+       RVALID falling before the handshake.
+     - serious
+     - A core reset lowers only AWREADY, WREADY and ARREADY. RVALID and BVALID
+       stay high with their payload until accepted, and a request that the
+       reset interrupted is answered with SLVERR.
+     - ``reset_core``
+   * - 16
+     - Nothing kept an unlocked lane from delivering noise as good packets.
+       Random syndromes give about 31,000 false corrections a second, a
+       quarter of them with two valid headers.
+     - serious
+     - A lane sends packets and syndromes only while codeword lock is held,
+       starting at a codeword boundary.
+     - ``bringup_idle`` (a lane enabled with random SerDes data delivers
+       nothing)
+
+Finding 16 is rated serious because packets built from noise reach the link
+layer as good data.

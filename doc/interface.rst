@@ -1,0 +1,184 @@
+Diadem-PCS interface
+====================
+
+This document gives every port of ``pcs_tile`` and every register behind its
+AXI4-Lite port. Lane numbers i run from 0 to 7.
+
+Ports
+-----
+
+Link receive ports
+~~~~~~~~~~~~~~~~~~
+
+========================  =====  =========  ============================================================
+port                      dir    clock      meaning
+========================  =====  =========  ============================================================
+``lrx_valid<i>``          out    core_clk   one corrected packet in ``lrx_data<i>`` this cycle
+``lrx_data<i>[129:0]``    out    core_clk   packet vector: header in 129:128, dwords 0 to 3 below
+========================  =====  =========  ============================================================
+
+The port has no ready. A codeword's two packets leave on consecutive cycles,
+packet A first. An uncorrectable codeword's packets carry header ``11``.
+Payloads are descrambled. Both outputs are registered and are low while lane i
+is disabled or in reset.
+
+Link transmit ports
+~~~~~~~~~~~~~~~~~~~
+
+========================  =====  =========  ============================================================
+port                      dir    clock      meaning
+========================  =====  =========  ============================================================
+``ltx_valid<i>``          in     core_clk   a dword is offered
+``ltx_data<i>[31:0]``     in     core_clk   the dword
+``ltx_prim<i>``           in     core_clk   the dword is a primitive
+``ltx_ready<i>``          out    core_clk   registered; a dword transfers when valid and ready are high
+========================  =====  =========  ============================================================
+
+Dwords are taken in groups of four, the first of each group giving the packet's
+type. ``ltx_ready<i>`` is low while the core domain or lane i's transmit path
+is in reset, or lane i is disabled. After a tx reset or a disable, the dwords
+that complete an interrupted group are accepted and discarded.
+
+SerDes ports
+~~~~~~~~~~~~
+
+==========================  =====  ==========  ===================================================
+port                        dir    clock       meaning
+==========================  =====  ==========  ===================================================
+``sd_rx_data<i>[29:0]``     in     rx_clk<i>   received word, bit 29 first in time
+``sd_tx_data<i>[29:0]``     out    tx_clk<i>   transmitted word, bit 29 first in time; registered
+``rx_clk<i>``               in                 recovered clock, 750 MHz, +100 to -2,400 ppm
+``tx_clk<i>``               in                 transmit clock, 750 MHz
+``rx_rst_n<i>``             in     async       lane i receive reset, active low
+``tx_rst_n<i>``             in     async       lane i transmit reset, active low
+==========================  =====  ==========  ===================================================
+
+``sd_tx_data<i>`` is zero while lane i's tx domain is in reset. After release
+it sends idle codewords until data arrives, always starting at a codeword
+boundary.
+
+Clock, reset and scan ports
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==================  =====  ====================================================================
+port                dir    meaning
+==================  =====  ====================================================================
+``core_clk``        in     1.0 GHz core clock
+``core_rst_n``      in     core reset, active low, asserted asynchronously
+``cfg_clk``         in     core_clk/2, edge-aligned with core_clk
+``cfg_rst_n``       in     AXI4-Lite interface reset, active low, asserted asynchronously
+``scan_clk``        in     shift clock, 100 MHz
+``scan_mode``       in     1 in scan shift; selects scan_clk at every clock root
+``scan_en``         in     1 in scan shift; shifts the chains and opens the clock gates
+``scan_in[34:0]``   in     chain inputs: 4i+k is lane i chain k, 32 and 33 the top core chains,
+                           34 the top cfg chain
+``scan_out[34:0]``  out    chain outputs, numbered as ``scan_in``
+==================  =====  ====================================================================
+
+Lane chains 0 and 1 are in the core domain, chain 2 in rx and chain 3 in tx.
+In functional mode ``scan_mode`` and ``scan_en`` must be 0.
+
+AXI4-Lite port
+~~~~~~~~~~~~~~
+
+The port is an AXI4-Lite slave on cfg_clk with 12-bit byte addresses and
+32-bit data: ``s_axi_awvalid``, ``s_axi_awready``, ``s_axi_awaddr[11:0]``,
+``s_axi_wvalid``, ``s_axi_wready``, ``s_axi_wdata[31:0]``,
+``s_axi_wstrb[3:0]``, ``s_axi_bvalid``, ``s_axi_bready``,
+``s_axi_bresp[1:0]``, ``s_axi_arvalid``, ``s_axi_arready``,
+``s_axi_araddr[11:0]``, ``s_axi_rvalid``, ``s_axi_rready``,
+``s_axi_rdata[31:0]`` and ``s_axi_rresp[1:0]``.
+
+* The slave has one write and one read in progress at most. The write address
+  and data channels are accepted independently, in either order. The write
+  takes effect once both have been accepted, and its response follows.
+* ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` are low while
+  ``cfg_rst_n`` or the core domain is in reset.
+* Once asserted, ``s_axi_rvalid`` and ``s_axi_bvalid`` stay high with their
+  payload until accepted, through a core reset too. Only ``cfg_rst_n`` clears
+  them.
+* A read or write interrupted by a core reset is answered with SLVERR
+  (``2'b10``). An interrupted read returns zero and an interrupted write has no
+  effect.
+* An access to an unmapped address, or one whose bits 1:0 are not zero, is
+  answered with DECERR (``2'b11``). A read returns zero and a write has no
+  effect.
+* A write with ``s_axi_wstrb`` all zero has no effect and is answered OKAY.
+* A write to a read-only register has no effect and is answered OKAY.
+
+Registers
+---------
+
+Map
+~~~
+
+===================  =====================  ======  =============================================
+address              name                   access  content
+===================  =====================  ======  =============================================
+``0x000``            ``ID``                 RO      ``32'h50435331``
+``0x004``            ``LANE_ENABLE``        RW      bit i enables lane i; reset 0
+``0x008``            ``LOCK_STATUS``        RO      bits 7:0 packet lock, bits 15:8 codeword lock
+``0x100 + 0x20*i``   ``CORRECTED<i>``       RC      codewords with one or two symbols corrected
+``0x104 + 0x20*i``   ``UNCORRECTABLE<i>``   RC      codewords delivered as uncorrectable
+``0x108 + 0x20*i``   ``HEADER_ERRORS<i>``   RC      packets of correctable codewords delivered
+                                                    with an invalid header
+``0x10C + 0x20*i``   ``LOCK_LOSSES<i>``     RC      codeword lock losses
+``0x110 + 0x20*i``   ``PRIM_MISMATCH<i>``   RC      transmit packets whose primitive flags differ
+``0x114 + 0x20*i``   ``RX_DELAY<i>``        RC      bits 4:0 minimum, bits 12:8 maximum receive
+                                                    delay in core cycles
+===================  =====================  ======  =============================================
+
+Every other address is unmapped. Unused register bits read zero.
+
+``LANE_ENABLE`` is written when ``s_axi_wstrb[0]`` is set. A write with any
+strobe bit set to an RC register clears it. ``LOCK_STATUS`` bits are low for a
+disabled lane.
+
+Counters
+~~~~~~~~
+
+The counters are 16 bits wide, count on core_clk where the events are, and
+stop at ``16'hFFFF``. Their reset value is zero.
+
+* An increment and a clear in the same core cycle leave the counter at 1: the
+  clear is applied and the event is counted.
+* A read returns the counter's value at the core_clk edge that captures the
+  read data. An increment at that edge is seen by the next read.
+* A write and a read of one register on the same cfg_clk edge: the read returns
+  the value before the write.
+
+``RX_DELAY<i>`` resets to a minimum of 31 and a maximum of 0. After each
+codeword delivered on lane i, the minimum and maximum are updated with the
+delay from the lane's elastic-buffer read of packet B to packet A in the port
+register. A clear returns both fields to their reset values. In normal
+operation both read 22.
+
+Lane enable and disable
+~~~~~~~~~~~~~~~~~~~~~~~
+
+To enable lane i, set bit i of ``LANE_ENABLE``. The lane's clocks are ungated,
+its three domains are held in reset for 8 cycles of each clock, and the
+receive side then starts lock acquisition. ``ltx_ready<i>`` rises at most 40
+core cycles after the write response. The receive port delivers the first
+packet after codeword lock.
+
+To disable lane i, clear bit i. From the next core cycle the top ignores the
+lane's outputs, ``ltx_ready<i>`` and ``lrx_valid<i>`` are low, and the lane is
+reset and its clocks gated. Codewords of the lane that were in the top are
+dropped. Other lanes are not disturbed.
+
+Order of requests that meet
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+==============================================  ==================================================
+requests                                        outcome
+==============================================  ==================================================
+counter increment and clear, one core cycle     counter is 1
+counter increment and read                      read shows the value before the increment
+write and read of one register                  read shows the value before the write
+AW and W on different cycles                    write when both have arrived; order is free
+two lanes on one bank                           fixed slots: even cycles lane 2k, odd lane 2k+1
+read and write of one lane in one bank slot     read wins; write waits at most two slots
+eight lanes at the decoder                      round robin; a request waits at most seven cycles
+==============================================  ==================================================
+
