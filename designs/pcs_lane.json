@@ -113,7 +113,8 @@
       "+test=bringup_idle",
       "+test=odd_stop",
       "+test=axi_collide"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/specification.rst",
   "model": "model/pcs_model.py",

@@ -93,7 +93,7 @@ First review
      - Each lane has a minimum and a maximum receive delay register (buffer
        read to port), read over AXI4-Lite. The constant delay is claimed for
        the FEC part only. The SerDes-to-port delay follows the rx_clk phase,
-       and its range is not yet given in the specification.
+       and the specification states its range (25.3 to 26.4 ns).
      - Every testbench run (figure ``rx_latency_cycles`` and the
        SerDes-to-port check)
    * - 9

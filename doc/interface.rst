@@ -20,7 +20,9 @@ port                      dir    clock      meaning
 The port has no ready. A codeword's two packets leave on consecutive cycles,
 packet A first. An uncorrectable codeword's packets carry header ``11``.
 Payloads are descrambled. Both outputs are registered and are low while lane i
-is disabled or in reset.
+is disabled or in reset. A codeword is never split at the port: once packet A
+has left, packet B follows on the next cycle, even if a core reset or a disable
+arrives in between.
 
 Link transmit ports
 ~~~~~~~~~~~~~~~~~~~

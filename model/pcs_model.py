@@ -583,7 +583,7 @@ def acquire_lock(bits, offset=0):
             continue
         already = lock.locked
         codeword = lock.receive(*result)
-        if codeword is not None and already and lock.locked:
+        if codeword is not None and already:
             delivered.append(codeword)
     return gearbox, lock, delivered
 

@@ -324,7 +324,7 @@ def test_data_line_locks_and_loses_lock():
     gearbox, lock, delivered = lock_from(stream[:300] + corrupted + stream[316:], 77)
     assert lock.losses == 1
     assert lock.locked
-    assert sum(codeword in corrupted for codeword in delivered) == 15
+    assert sum(codeword in corrupted for codeword in delivered) == 16
     assert all(codeword in stream or codeword in corrupted for codeword in delivered)
     assert delivered[-1] == stream[-1] or delivered[-1] == stream[-2]
 

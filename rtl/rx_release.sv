@@ -222,13 +222,19 @@ module rx_release #(
   end
 
   // port register, cycle 22
+  logic port_first;
+  logic pair_open;
   logic port_load;
 
-  assign port_load = transport_valid & enabled;
+  // once packet A is at the port, packet B follows through a reset or a disable,
+  // so the link layer never sees half a codeword
+  assign pair_open = port_valid & port_first;
+  assign port_load = transport_valid & (enabled | pair_open);
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n && !pair_open) begin
       port_valid <= 1'b0;
+      port_first <= 1'b0;
       port_data <= '0;
       stats_codeword <= 1'b0;
       stats_corrected <= 1'b0;
@@ -236,6 +242,7 @@ module rx_release #(
       stats_header_error <= 1'b0;
     end else begin
       port_valid <= port_load;
+      port_first <= port_load & transport_first;
       port_data <= port_load ? transport_data : '0;
       stats_codeword <= port_load & transport_first;
       stats_corrected <= port_load & transport_repaired;
