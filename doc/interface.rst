@@ -55,6 +55,8 @@ port                        dir    clock       meaning
 ``tx_rst_n<i>``             in     async       lane i transmit reset, active low
 ==========================  =====  ==========  ===================================================
 
+Every reset input must be held asserted for at least 16 ns.
+
 ``sd_tx_data<i>`` is zero while lane i's tx domain is in reset. After release
 it sends idle codewords until data arrives, always starting at a codeword
 boundary.

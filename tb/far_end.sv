@@ -270,8 +270,42 @@ module far_end (
     end
   endfunction
 
+  // segments first, then data
+  int segment_number;
+  int segment_left;
+  longint segment_word [$];
+  int segment_index [$];
+
+  function automatic void push_segment();
+    segment_t item;
+    logic [299:0] bits;
+    int count;
+    item = segments[lane][segment_number];
+    if (segment_left == item.bits) begin
+      segment_word.push_back(bits_pushed / 30);
+      segment_index.push_back(segment_number);
+    end
+    bits = item.kind == SEGMENT_ALTERNATING ? {150{2'b01}} : '0;
+    count = segment_left < 300 ? segment_left : 300;
+    push_bits(bits, count);
+    segment_left -= count;
+    if (segment_left == 0) begin
+      segment_number++;
+      if (segment_number < segments[lane].size()) begin
+        segment_left = segments[lane][segment_number].bits;
+      end
+    end
+  endfunction
+
   function automatic void build_codeword();
     case (rx_source[lane])
+      SOURCE_SEGMENTS: begin
+        if (segment_number < segments[lane].size()) begin
+          push_segment();
+        end else begin
+          build_data();
+        end
+      end
       SOURCE_IDLE: push_bits(line_code::encode(IDLE_PACKET, IDLE_PACKET), 300);
       SOURCE_MARKER: push_bits({2'b10, 148'd0, 2'b01, 148'd0}, 300);
       SOURCE_VECTORS: begin
@@ -298,6 +332,10 @@ module far_end (
     words_sent = 0;
     bits_pushed = 0;
     codeword_count = 0;
+    segment_number = 0;
+    segment_left = segments[lane].size() != 0 ? segments[lane][0].bits : 0;
+    segment_word.delete();
+    segment_index.delete();
     junk = 300'({10{$urandom}});
     push_bits(junk, rx_shift[lane]);
   endfunction
@@ -315,6 +353,10 @@ module far_end (
     stream_fill -= 30;
     if (pending_word.size() != 0 && pending_word[0] == words_sent) begin
       sample_due = 1'b1;
+    end
+    if (segment_word.size() != 0 && segment_word[0] == words_sent) begin
+      segment_sent_ns[lane][segment_index.pop_front()] = $realtime;
+      void'(segment_word.pop_front());
     end
     words_sent++;
     return word;
@@ -434,6 +476,8 @@ module far_end (
   initial begin
     logic [29:0] word;
     logic [29:0] leaving;
+    logic [29:0] last_word;
+    last_word = '1;
     window = '0;
     aligned = 1'b0;
     phase = 0;
@@ -447,6 +491,10 @@ module far_end (
       if (tx_held[lane] && word != '0) begin
         bench_error($sformatf("lane %0d line: %h sent while the transmit side is held in reset", lane, word));
       end
+      if (word != '0 && last_word == '0 && tx_resumed_ns[lane] == 0.0) begin
+        tx_resumed_ns[lane] = $realtime;
+      end
+      last_word = word;
       leaving = window[299:270];
       window = {window[269:0], word};
       if (tx_break[lane] != 0 && word == '0) begin

@@ -25,7 +25,6 @@ module link_layer #(
   logic group_before;
   logic group_after;
   longint group_count;
-  longint serial;
   int last_disruption;
 
   function automatic void new_group();
@@ -37,8 +36,6 @@ module link_layer #(
       group_prim[i] = is_primitive;
       group_dword[i] = $urandom;
     end
-    group_dword[0] = {4'hC, 1'b0, 3'(lane), 24'(serial)};
-    serial++;
     if (link_mismatch_every != 0 && group_count % link_mismatch_every == 0 && link_disruption[lane] == 0) begin
       do begin
         same = 1'b1;
@@ -139,7 +136,6 @@ module link_layer #(
     ltx_data = '0;
     ltx_prim = 1'b0;
     group_count = 0;
-    serial = 0;
     last_disruption = 0;
     waiting_b = 1'b0;
     held_a = '0;

@@ -310,8 +310,20 @@ package pcs_tb_pkg;
     SOURCE_IDLE,
     SOURCE_MARKER,
     SOURCE_NOISE,
-    SOURCE_VECTORS
+    SOURCE_VECTORS,
+    SOURCE_SEGMENTS
   } source_t;
+
+  // line segments without codewords
+  typedef enum int {
+    SEGMENT_ALTERNATING,
+    SEGMENT_ZERO
+  } segment_kind_t;
+
+  typedef struct packed {
+    int kind;
+    int bits;
+  } segment_t;
 
   typedef enum int {
     INJECT_SYMBOLS,
@@ -347,6 +359,8 @@ package pcs_tb_pkg;
   real inject_sample_ns [LANES];
   int idle_pair_every = 0;
   injection_t injections [LANES][$];
+  segment_t segments [LANES][$];
+  real segment_sent_ns [LANES][8];
   int vector_next [LANES];
   int vector_stride = 1;
   int vector_count = 0;
@@ -365,6 +379,7 @@ package pcs_tb_pkg;
   int tx_epoch [LANES];
   logic tx_held [LANES];
   int tx_packets_seen [LANES];
+  real tx_resumed_ns [LANES];
 
   // link layer settings
   longint link_limit [LANES];
@@ -439,6 +454,7 @@ package pcs_tb_pkg;
       tx_epoch[lane] = 0;
       tx_held[lane] = 1'b0;
       tx_packets_seen[lane] = 0;
+      tx_resumed_ns[lane] = 0.0;
       link_limit[lane] = -1;
       link_stop[lane] = 1'b0;
       link_hold[lane] = -1;

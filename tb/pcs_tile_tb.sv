@@ -547,22 +547,50 @@ module pcs_tile_tb;
     core_held = 1'b0;
   endtask
 
-  task automatic tx_reset(int lane, real offset_ns, real hold_ns);
-    tx_disrupt(lane, 1'b0);
+  task automatic tx_reset_lanes(logic [7:0] lanes, real offset_ns, real hold_ns);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        tx_disrupt(lane, 1'b0);
+      end
+    end
     #(offset_ns);
-    tx_rst_n[lane] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        tx_rst_n[lane] = 1'b0;
+      end
+    end
     core_wait(12);
-    ready_low[lane] = 1'b1;
-    link_disruption[lane] = 2;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        ready_low[lane] = 1'b1;
+        link_disruption[lane] = 2;
+      end
+    end
     wait_ns(8.0);
-    tx_held[lane] = 1'b1;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        tx_held[lane] = 1'b1;
+      end
+    end
     wait_ns(hold_ns);
-    tx_held[lane] = 1'b0;
-    ready_low[lane] = 1'b0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        tx_held[lane] = 1'b0;
+        ready_low[lane] = 1'b0;
+      end
+    end
     #(0.29);
-    tx_rst_n[lane] = 1'b1;
-    tx_break[lane] = 2;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lanes[lane]) begin
+        tx_rst_n[lane] = 1'b1;
+        tx_break[lane] = 2;
+      end
+    end
     core_wait(1);
+  endtask
+
+  task automatic tx_reset(int lane, real offset_ns, real hold_ns);
+    tx_reset_lanes(8'(1 << lane), offset_ns, hold_ns);
   endtask
 
   task automatic rx_reset(int lane, int hold_cycles);
@@ -683,6 +711,13 @@ module pcs_tile_tb;
     link_mismatch_every = 23;
     start_tile(8'hFF);
     wait_lock(8'hFF, 4000.0);
+
+    // the lanes drift apart, so these codewords reach the decoder alone or in small groups
+    for (int lane = 0; lane < LANES; lane++) begin
+      for (int i = 0; i < 6; i++) begin
+        inject(lane, INJECT_SYMBOLS, 1 + i % 2, 0, 5, 1);
+      end
+    end
     core_wait(400);
     port_start = 0;
     link_start = 0;
@@ -910,6 +945,19 @@ module pcs_tile_tb;
       link_hold[2] = -1;
       core_wait(300);
     end
+
+    // every lane at once, so that all lines restart on one tx_clk edge
+    for (int lane = 0; lane < LANES; lane++) begin
+      tx_resumed_ns[lane] = 0.0;
+    end
+    tx_reset_lanes(8'hFF, 0.37, 12.0);
+    core_wait(50);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (tx_resumed_ns[lane] == 0.0 || tx_resumed_ns[lane] != tx_resumed_ns[0]) begin
+        bench_error($sformatf("lane %0d line: restart at %0.3f ns after a transmit reset, lane 0 at %0.3f ns",
+                              lane, tx_resumed_ns[lane], tx_resumed_ns[0]));
+      end
+    end
     core_wait(200);
     finish_run(8'hFF);
   endtask
@@ -918,11 +966,11 @@ module pcs_tile_tb;
     start_tile(8'hFF);
     wait_lock(8'hFF, 4000.0);
     core_wait(300);
-    set_lanes(8'hEF);
+    set_lanes(8'h6F);
     core_wait(300);
-    expect_register(LOCK_STATUS, 32'hEFEF, "LOCK_STATUS with lane 4 off");
+    expect_register(LOCK_STATUS, 32'h6F6F, "LOCK_STATUS with lanes 4 and 7 off");
     set_lanes(8'hFF);
-    wait_lock(8'h10, 4000.0);
+    wait_lock(8'h90, 4000.0);
     core_wait(300);
 
     // a tile reset with lanes off, then all lanes on
@@ -945,11 +993,15 @@ module pcs_tile_tb;
     end
     start_tile(8'hFF);
     wait_lock(8'hFF, 4000.0);
-    for (int round = 0; round < 6; round++) begin
+    for (int round = 0; round < 7; round++) begin
       for (int lane = 0; lane < LANES; lane++) begin
         link_limit[lane] = (link_dwords[lane] + 3) / 4 * 4 + 4 * (2 * ((round + lane) % 4) + 1);
         if (round == 2) begin
           link_limit[lane] = link_dwords[lane] + 4 * (lane + 1) + 2;
+        end
+        // one packet on an empty buffer
+        if (round == 6) begin
+          link_limit[lane] = link_dwords[lane] + 4;
         end
       end
       core_wait(400);
@@ -985,12 +1037,13 @@ module pcs_tile_tb;
     logic fits;
     int cost [151];
     int target [7] = '{144, 143, 142, 141, 140, 139, 138};
-    for (int lane = 0; lane < 7; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       rx_source[lane] = SOURCE_MARKER;
     end
+    start_tile(8'hFF);
+    check_enable_lock();
     rx_source[7] = SOURCE_NOISE;
     rx_silent[7] = 1'b1;
-    start_tile(8'hFF);
 
     for (int lane = 0; lane < 7; lane++) begin
       rx_restart[lane] = 1'b1;
@@ -1096,12 +1149,168 @@ module pcs_tile_tb;
       bench_error("no false packet lock seen on the idle line");
     end
 
-    for (int lane = 0; lane < 7; lane++) begin
-      rx_window[lane] = 1'b0;
-      rx_source[lane] = SOURCE_DATA;
+    rx_silent[7] = 1'b0;
+    check_header_runs();
+    check_first_lock();
+    check_zero_runs((start_offset - 140 + 300) % 150);
+    core_wait(500);
+    finish_run(8'hFF);
+  endtask
+
+  // lanes enabled on one edge see one marker line alike, so they lock together
+  task automatic check_enable_lock();
+    logic [31:0] status;
+    real start_ns;
+    real lock_ns [LANES];
+    for (int lane = 0; lane < LANES; lane++) begin
+      lock_ns[lane] = 0.0;
     end
-    core_wait(1000);
-    finish_run(8'h7F);
+    status = '0;
+    start_ns = $realtime;
+    while ($realtime - start_ns < 2500.0 && status[7:0] != 8'hFF) begin
+      read_register(LOCK_STATUS, status);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (status[lane] && lock_ns[lane] == 0.0) begin
+          lock_ns[lane] = $realtime;
+        end
+      end
+    end
+    $display("marker line locked %0.1f ns after the enable", lock_ns[0] - start_ns);
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (lock_ns[lane] == 0.0 || lock_ns[lane] > lock_ns[0] + PACKET_NS
+          || lock_ns[lane] < lock_ns[0] - PACKET_NS) begin
+        bench_error($sformatf("lane %0d: packet lock on the marker line at %0.1f ns, lane 0 at %0.1f ns",
+                              lane, lock_ns[lane], lock_ns[0]));
+      end
+    end
+  endtask
+
+  // restart every lane's line with a receive reset
+  task automatic restart_lines();
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_restart[lane] = 1'b1;
+      rx_reset_request[lane] = 1'b1;
+    end
+    wait_ns(20.0);
+    for (int lane = 0; lane < LANES; lane++) begin
+      rx_reset_request[lane] = 1'b0;
+    end
+  endtask
+
+  task automatic set_segments(segment_t line [$]);
+    for (int lane = 0; lane < LANES; lane++) begin
+      segments[lane] = line;
+      for (int i = 0; i < 8; i++) begin
+        segment_sent_ns[lane][i] = 0.0;
+      end
+      rx_source[lane] = SOURCE_SEGMENTS;
+      rx_shift[lane] = 0;
+    end
+  endtask
+
+  // Lines of alternating bits give a valid header at every offset. A run one bit longer than n packets
+  // holds exactly n headers whatever the gearbox offset, and the first run can hold no more than that.
+  task automatic check_header_runs();
+    logic [31:0] status;
+    real start_ns;
+    real late_ns;
+    real lock_ns [LANES];
+    logic [7:0] early;
+    set_segments('{'{SEGMENT_ALTERNATING, 63 * 150 + 1}, '{SEGMENT_ZERO, 300},
+                   '{SEGMENT_ALTERNATING, 63 * 150 + 1}, '{SEGMENT_ZERO, 300},
+                   '{SEGMENT_ALTERNATING, 64 * 150 + 1}});
+    for (int lane = 0; lane < LANES; lane++) begin
+      lock_ns[lane] = 0.0;
+    end
+    early = '0;
+    restart_lines();
+    start_ns = $realtime;
+    while ($realtime - start_ns < 2000.0 && (lock_ns[0] == 0.0 || $realtime < lock_ns[0] + 50.0)) begin
+      read_register(LOCK_STATUS, status);
+      for (int lane = 0; lane < LANES; lane++) begin
+        late_ns = segment_sent_ns[lane][4] + 63.0 * PACKET_NS;
+        if (status[lane] && (segment_sent_ns[lane][4] == 0.0 || $realtime < late_ns)) begin
+          early[lane] = 1'b1;
+        end else if (status[lane] && lock_ns[lane] == 0.0) begin
+          lock_ns[lane] = $realtime;
+        end
+      end
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (early[lane]) begin
+        bench_error($sformatf("lane %0d: packet lock on 63 valid headers", lane));
+      end
+      if (lock_ns[lane] == 0.0 || lock_ns[lane] > segment_sent_ns[lane][4] + 64.0 * PACKET_NS + 40.0) begin
+        bench_error($sformatf("lane %0d: no packet lock after 64 valid headers", lane));
+      end
+    end
+    $display("packet lock %0.1f ns after the start of 64 valid headers", lock_ns[0] - segment_sent_ns[0][4]);
+  endtask
+
+  // Identical lanes reach packet lock together on a line of valid headers after a receive reset, and
+  // never before 64 headers have arrived.
+  task automatic check_first_lock();
+    logic [31:0] status;
+    real start_ns;
+    real earliest_ns;
+    real lock_ns [LANES];
+    set_segments('{'{SEGMENT_ALTERNATING, 80 * 150}});
+    for (int lane = 0; lane < LANES; lane++) begin
+      lock_ns[lane] = 0.0;
+    end
+    status = '0;
+    restart_lines();
+    start_ns = $realtime;
+    while ($realtime - start_ns < 1000.0 && status[7:0] != 8'hFF) begin
+      read_register(LOCK_STATUS, status);
+      for (int lane = 0; lane < LANES; lane++) begin
+        if (status[lane] && lock_ns[lane] == 0.0) begin
+          lock_ns[lane] = $realtime;
+        end
+      end
+    end
+    // the 64th header ends 63 packets and two bits into the line
+    for (int lane = 0; lane < LANES; lane++) begin
+      earliest_ns = rx_release_ns[lane] + (63.0 * 150.0 + 2.0) / 30.0 * LINE_PERIOD_NS;
+      if (lock_ns[lane] < earliest_ns || lock_ns[lane] > lock_ns[0] + PACKET_NS
+          || lock_ns[lane] < lock_ns[0] - PACKET_NS) begin
+        bench_error($sformatf("lane %0d: packet lock %0.1f ns after the receive reset, lane 0 after %0.1f ns",
+                              lane, lock_ns[lane] - rx_release_ns[lane], lock_ns[0] - rx_release_ns[0]));
+      end
+    end
+    $display("packet lock %0.1f ns after the receive reset", lock_ns[0] - rx_release_ns[0]);
+  endtask
+
+  // Every fourth codeword carries a symbol error, so packet lock holds and four zero syndromes never
+  // come in a row. The line starts a few slips short of the packet boundary.
+  task automatic check_zero_runs(int shift);
+    logic [31:0] status;
+    real start_ns;
+    for (int lane = 0; lane < LANES; lane++) begin
+      segments[lane].delete();
+      injections[lane].delete();
+      for (int i = 0; i < 100; i++) begin
+        inject(lane, INJECT_SYMBOLS, 1, 3, 3, 1);
+      end
+      rx_source[lane] = SOURCE_DATA;
+      rx_shift[lane] = shift;
+    end
+    restart_lines();
+    start_ns = $realtime;
+    while ($realtime - start_ns < 1500.0) begin
+      read_register(LOCK_STATUS, status);
+      if (status[15:8] != 8'h00) begin
+        bench_error($sformatf("codeword lock without four zero syndromes in a row, LOCK_STATUS %h", status));
+        break;
+      end
+    end
+    if (status[7:0] != 8'hFF) begin
+      bench_error($sformatf("packet lock lost on a line with valid headers, LOCK_STATUS %h", status));
+    end
+    for (int lane = 0; lane < LANES; lane++) begin
+      injections[lane].delete();
+    end
+    wait_lock(8'hFF, 1000.0);
   endtask
 
   task automatic run_axi_collide();
