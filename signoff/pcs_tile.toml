@@ -2,7 +2,7 @@ include = "signoff/pcs_tile.limits.toml"
 design = "designs/pcs_tile.json"
 
 [files]
-synth = "build/pcs_tile/1_synth.v"
+synth = "build/pcs_tile/synth.v"
 odb = "build/pcs_tile/6_final.odb"
 gds = "build/pcs_tile/6_final.gds"
 
@@ -48,3 +48,27 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
+
+# scan is added after synthesis
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_out*"]
+stage = "layout"
+reason = "the flow swaps flops for scan flops and stitches the top's chains after placement; the top's scan_out bits are tied low in the RTL"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "DLLx1 lockup latches where a scan chain passes from one clock tree to another"
+
+[[crossing]]
+scheme = "reset"
+modes = ["func"]
+from = ["core_rst_n", "cfg_rst_n"]
+reason = "outside pins, asserted asynchronously and synchronized beside their pins"
+
+[[crossing]]
+scheme = "other"
+from = ["rx_rst_n*", "tx_rst_n*"]
+to = ["u_lane*.rx_rst_n", "u_lane*.tx_rst_n"]
+reason = "each lane synchronizes its own receive and transmit resets, which the lane's own run checks"

@@ -1,0 +1,26 @@
+LEVEL ?= pcs_lane
+stage = flow/scripts/stage.sh $(LEVEL)
+
+.PHONY: synth floorplan place abstract check faults
+
+synth:
+ifeq ($(LEVEL),pcs_tile)
+	$(MAKE) -f flow/Makefile LEVEL=pcs_lane abstract
+endif
+	$(stage) synth
+
+floorplan: synth
+	$(stage) floorplan
+
+place: floorplan
+	$(stage) place
+
+abstract: place
+	$(stage) abstract
+
+# checks read the databases already built, and fail where one is missing
+check:
+	flow/checks/check_layout.sh $(LEVEL)
+
+faults:
+	flow/checks/flow_faults.sh

@@ -1,0 +1,48 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = pcs_lane
+export DESIGN_NICKNAME = pcs_lane
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+export SDC_FILE = $(PROJECT_DIR)/constraints/pcs_lane_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES)
+
+# floorplan
+export CORE_UTILIZATION = 58
+export CORE_ASPECT_RATIO = 1.435
+export CORE_MARGIN = 1.0
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/lane_pins.tcl
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/lane_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/check_grid.tcl
+export UNTIMED_INPUTS = rx_rst_n tx_rst_n scan_clk core_clk rx_clk tx_clk
+export MAX_ROUTING_LAYER = M6
+
+# placement
+export PLACE_DENSITY = 0.68
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_place.tcl
+export SCAN_CHAINS = core_clk {0 1} rx_clk 2 tx_clk 3
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree: port budgets follow the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export PCS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10
+
+# abstract: a view a corner, the typical one for sign-off
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

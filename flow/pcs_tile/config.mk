@@ -1,0 +1,55 @@
+export PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = pcs_tile
+export DESIGN_NICKNAME = pcs_tile
+
+LANE_DIR = $(PROJECT_DIR)/build/pcs_lane
+SRAM_LEF = $(PLATFORM_DIR)/lef/fakeram_32x46.lef
+SRAM_LIB = $(PLATFORM_DIR)/lib/NLDM/fakeram_32x46.lib
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export VERILOG_INCLUDE_DIRS = $(PROJECT_DIR)/rtl
+export SDC_FILE = $(PROJECT_DIR)/constraints/pcs_tile_func.sdc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export ADDER_MAP_FILE =
+export SYNTH_ARGS = -noabc
+export ABC_AREA = 1
+export ADDITIONAL_LEFS = $(LANE_DIR)/pcs_lane.lef $(SRAM_LEF)
+export ADDITIONAL_LIBS = $(LANE_DIR)/pcs_lane_slow.lib $(SRAM_LIB)
+
+# timing corners
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_DIR)/pcs_lane_slow.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_DIR)/pcs_lane_fast.lib $(SRAM_LIB)
+
+# floorplan
+export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/tile_size.tcl
+export TILE_STRIP = $(PROJECT_DIR)/build/pcs_tile/strip.tcl
+export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/tile_pins.tcl
+export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/tile_macros.tcl
+# rows stop 4 um short of every macro, so the 8 um channels between lanes hold no cells
+export MACRO_ROWS_HALO_X = 4
+export MACRO_ROWS_HALO_Y = 2
+export PDN_TCL = $(PROJECT_DIR)/flow/scripts/tile_pdn.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/check_grid.tcl
+export UNTIMED_INPUTS = core_rst_n cfg_rst_n scan_clk core_clk cfg_clk \
+  $(foreach lane,0 1 2 3 4 5 6 7,rx_rst_n$(lane) tx_rst_n$(lane) rx_clk$(lane) tx_clk$(lane))
+export MAX_ROUTING_LAYER = M7
+
+# placement
+export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_place.tcl
+export SCAN_CHAINS = core_clk {32 33} cfg_clk 34
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/pre_resize.tcl
+export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
+export SKIP_REPORT_METRICS = 1
+
+# clock tree: port budgets follow the built tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
+export PCS_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 10

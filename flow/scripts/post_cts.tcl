@@ -1,0 +1,6 @@
+# port budgets count from the built tree's mean arrival, so the constraints are read again
+set ::clock_tree_built 1
+read_sdc $::env(PCS_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement

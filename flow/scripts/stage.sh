@@ -1,0 +1,147 @@
+#!/usr/bin/env bash
+# usage: flow/scripts/stage.sh LEVEL STAGE, from the project root
+set -euo pipefail
+
+level=$1
+stage=$2
+build=build/$level
+work=$PWD/$build/orfs
+results=$work/results/asap7/$level/base
+reports=$work/reports/asap7/$level/base
+config=flow/$level/config.mk
+mkdir -p "$build" "$results"
+
+# rtl files in the level's hierarchy, one module per file
+platform=$FLOW_HOME/platforms/asap7/lib/NLDM
+rtl_files() {
+  local blackbox=()
+  local macros=""
+  if [ "$level" = pcs_tile ]; then
+    blackbox=(--blackboxed-module pcs_lane)
+    macros="read_liberty -lib $platform/fakeram_32x46.lib"
+  fi
+  local modules
+  modules=$(yosys -p "$macros
+    read_liberty -lib $platform/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+    read_liberty -lib $platform/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz
+    read_liberty -lib $platform/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz
+    read_slang rtl/*_pkg.sv $(ls rtl/*.sv | grep -v _pkg.sv | tr '\n' ' ') -I rtl --top $level --keep-hierarchy ${blackbox[*]}
+    hierarchy -top $level
+    ls" | awk '/modules:$/ {listing = 1; next} listing && NF == 1 {print $1} listing && NF != 1 {listing = 0}')
+  ls rtl/*_pkg.sv
+  for module in $(echo "$modules" | sed 's/\$.*//' | sort -u); do
+    if [ -f "rtl/$module.sv" ]; then
+      echo "rtl/$module.sv"
+    fi
+  done
+}
+
+# the config up to the end of the stage's own section
+config_through() {
+  awk -v last="$1" '$0 == "# " last {found = 1} found && /^# / && $0 != "# " last {exit} {print}' "$config"
+}
+
+dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
+orfs=(make -f "$FLOW_HOME/Makefile" --no-print-directory
+  DESIGN_CONFIG="$PWD/$config" WORK_HOME="$work" NUM_CORES=4 "DONT_USE_CELLS=$dont_use")
+
+case $stage in
+  synth)
+    verilog=$(rtl_files | tr '\n' ' ')
+    orfs+=("VERILOG_FILES=$verilog")
+    section=synthesis
+    inputs=($verilog rtl/*.svh constraints/${level}_*.sdc flow/scripts/scan_swap.tcl)
+    if [ "$level" = pcs_tile ]; then
+      inputs+=(build/pcs_lane/pcs_lane.lef build/pcs_lane/pcs_lane_slow.lib build/pcs_lane/pcs_lane_fast.lib)
+    fi
+    ;;
+  floorplan)
+    section=floorplan
+    inputs=($build/synth.odb $build/synth.sdc constraints/${level}_*.sdc flow/scripts/${level#pcs_}_*.tcl
+      flow/scripts/pins.tcl flow/scripts/check_constraints.tcl flow/scripts/timing_checks.tcl flow/scripts/check_grid.tcl)
+    ;;
+  place)
+    section=placement
+    inputs=($build/floorplan.odb $build/floorplan.sdc flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/timing_checks.tcl
+      flow/scripts/pre_resize.tcl flow/scripts/post_detail_place.tcl flow/scripts/place_report.tcl flow/scripts/check_grid.tcl
+      flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py)
+    ;;
+  abstract)
+    section=abstract
+    inputs=($build/place.odb constraints/${level}_*.sdc flow/scripts/abstract.tcl)
+    ;;
+  *)
+    echo "unknown stage $stage" >&2
+    exit 1
+    ;;
+esac
+
+# stage fingerprint
+{
+  printf '%s\n' "${orfs[@]}"
+  openroad -version
+  yosys -V
+  config_through "$section"
+  sha256sum "${inputs[@]}"
+} > "$build/$stage.inputs"
+hash=$(sha256sum < "$build/$stage.inputs" | cut -d' ' -f1)
+
+if [ -f "$build/$stage.hash" ] && [ "$(cat "$build/$stage.hash")" = "$hash" ]; then
+  echo "$level $stage is up to date"
+  exit 0
+fi
+rm -f "$build/$stage.hash"
+start=$(date +%s)
+
+case $stage in
+  synth)
+    rm -rf "$results"/1_* "$results"/clock_period.txt
+    "${orfs[@]}" do-yosys-canonicalize do-yosys
+    cp "$results/1_2_yosys.v" "$build/synth.v"
+    "${orfs[@]}" RUN_SCRIPT=$PWD/flow/scripts/scan_swap.tcl RUN_LOG_NAME_STEM=1_3_scan_swap run
+    "${orfs[@]}" do-1_synth
+    cp "$results/1_synth.odb" "$build/synth.odb"
+    cp "$results/1_synth.sdc" "$build/synth.sdc"
+    cp "$reports/synth_stat.txt" "$build/synth_stat.txt"
+    ;;
+  floorplan)
+    cp "$build/synth.odb" "$results/1_synth.odb"
+    cp "$build/synth.sdc" "$results/1_synth.sdc"
+    for sdc in constraints/${level}_func.sdc constraints/${level}_shift.sdc; do
+      PCS_DB=$PWD/$build/synth.odb PCS_MODE_SDC=$PWD/$sdc "${orfs[@]}" \
+        RUN_SCRIPT=$PWD/flow/scripts/check_constraints.tcl RUN_LOG_NAME_STEM=2_0_constraints_$(basename $sdc .sdc) run
+    done
+    if [ "$level" = pcs_tile ]; then
+      TILE_STRIP_OUT=$PWD/$build/strip.tcl "${orfs[@]}" \
+        RUN_SCRIPT=$PWD/flow/scripts/tile_strip.tcl RUN_LOG_NAME_STEM=2_0_strip run
+    fi
+
+    # macros are placed by script in the first step, so the stock macro placer is left out
+    "${orfs[@]}" do-2_1_floorplan
+    cp "$results/2_1_floorplan.odb" "$results/2_2_floorplan_macro.odb"
+    "${orfs[@]}" do-2_3_floorplan_tapcell do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc
+    cp "$results/2_floorplan.odb" "$build/floorplan.odb"
+    cp "$results/2_floorplan.sdc" "$build/floorplan.sdc"
+    ;;
+  place)
+    cp "$build/floorplan.odb" "$results/2_floorplan.odb"
+    cp "$build/floorplan.sdc" "$results/2_floorplan.sdc"
+    "${orfs[@]}" do-place
+    cp "$results/3_place.odb" "$build/place.odb"
+    cp "$results/3_place.sdc" "$build/place.sdc"
+    cp "$reports/place_timing.rpt" "$build/place_timing.rpt"
+    PCS_DB=$build/place.odb PCS_PICTURE=$PWD/$build/place.png PROJECT_DIR=$PWD \
+      openroad -no_init -no_splash -exit flow/scripts/layout_picture.tcl > "$build/place_picture.log" 2>&1
+    ;;
+  abstract)
+    # one corner a session, or every view gets the slow corner's clock-to-output
+    for corner in slow typical fast; do
+      PCS_DB=$PWD/$build/place.odb PCS_OUT=$PWD/$build "${orfs[@]}" CORNERS=$corner \
+        RUN_SCRIPT=$PWD/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$corner run
+    done
+    ;;
+esac
+
+echo "$(( $(date +%s) - start ))" > "$build/$stage.seconds"
+echo "$hash" > "$build/$stage.hash"
+echo "$level $stage took $(cat "$build/$stage.seconds") s"

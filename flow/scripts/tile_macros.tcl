@@ -1,0 +1,48 @@
+# lanes and SRAMs, placed after the tie cells so that no tie lands on an SRAM pin
+source $::env(PROJECT_DIR)/flow/scripts/tile_plan.tcl
+source $::env(TILE_STRIP)
+
+set block [ord::get_db_block]
+set plan [tile_plan $strip_height]
+lassign [dict get $plan lane_size] lane_width lane_height
+
+# x on the M5 track pitch, so that the lanes' pins meet the tile's tracks, and y on the row grid
+proc fix {inst x y orient} {
+  set core [[ord::get_db_block] getCoreArea]
+  set track [ord::microns_to_dbu 0.048]
+  set row [ord::microns_to_dbu 0.27]
+  set x [expr {round([ord::microns_to_dbu $x] / double($track)) * $track}]
+  set y [expr {[$core yMin] + round(([ord::microns_to_dbu $y] - [$core yMin]) / double($row)) * $row}]
+  $inst setOrient $orient
+  $inst setLocation $x $y
+  $inst setPlacementStatus FIRM
+}
+
+# lanes in order along the south edge
+dict for {index place} [dict get $plan lanes] {
+  set lane [$block findInst u_lane$index]
+  if {$lane eq "NULL"} {
+    utl::error FLW 941 "u_lane$index is missing."
+  }
+  fix $lane {*}$place R0
+}
+
+# SRAMs of each bank
+dict for {bank row} [dict get $plan srams] {
+  dict for {index place} $row {
+    set sram [$block findInst u_bank$bank.u_sram$index.u_macro]
+    if {$sram eq "NULL"} {
+      utl::error FLW 942 "u_bank$bank.u_sram$index.u_macro is missing."
+    }
+    fix $sram {*}$place
+  }
+}
+
+# the tie cells came placed beside loads that had no place yet, so they go back to the placer
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus NONE
+  }
+}
+
+utl::info FLW 946 "Placed [check_macros] macros."
