@@ -10,16 +10,17 @@ Outline
 -------
 
 ===================  ==================================================
-item                 estimate
+item                 first placement
 ===================  ==================================================
-macro                566 by 144 um (3.9:1)
-lane partition       62 by 89 um, lane 0 at the west end, 8 um channels
-top strip            about 50 um high, across the whole width
+macro                621.7 by 172.9 um (3.6:1)
+lane partition       69.9 by 99.4 um, lane 0 at the west end, 8 um channels
+top strip            65.9 um high, across the whole width
 routing layers       M1 to M7 in the macro, M1 to M6 inside a lane
 ===================  ==================================================
 
-These sizes are estimates from the plan and will change at the first
-floorplan. M8 and above are not used inside the macro.
+These sizes come from the first placement of both levels (run record First
+placement of both levels). They can still move with the clock tree and routing.
+M8 and above are not used inside the macro.
 
 Pins
 ----
@@ -242,16 +243,13 @@ SDC          constraints per mode (func and shift)
 Status
 ------
 
-The figures in this document are from the plan and not yet from a run. The
-flow is planned to reach placement at this stage, so none of the views above
-has been built, and the outline, pin positions, clock insertion, IR drop and
-power are not yet measured. The following are still open:
+The outline above is from the first placement. The other figures in this
+document are from the plan and not yet from a run: no view has been built, and
+clock insertion, IR drop and power are not yet measured. Every reset input must
+be held for at least 16 ns, and the SerDes-to-port receive delay is 25.3 to
+26.4 ns (both in Diadem-PCS specification). The following are still open:
 
-* pin layers and positions
 * the cfg_clk insertion and the tolerance on its alignment with core_clk at
   the pins
-* port budgets for the scan pins
-* the minimum reset pulse width
 * a power estimate for the logic
-* scan chain lengths
-* the range of the SerDes-to-port receive delay
+* scan chain lengths after balancing

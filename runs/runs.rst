@@ -1,0 +1,22 @@
+Runs
+====
+
+Each row is one run that decided something. Slack and hold are the worst at
+the slow and fast corner respectively, with ideal clocks and estimated
+parasitics before the clock tree. Area is standard-cell area.
+
+=====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
+run                                    level       stage reached    WNS (ps)  TNS     hold (ps)   ovfl   DRC           area um2
+=====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
+`First synthesis`_                     pcs_lane    synthesis        n/a       n/a     n/a         n/a    n/a           3,505
+`First synthesis`_                     pcs_tile    synthesis        n/a       n/a     n/a         n/a    n/a           6,497
+`First placement of both levels`_      pcs_lane    placement        0 (+96)   0       -21.6       n/a    not routed    3,939
+`First placement of both levels`_      pcs_tile    placement        0 (+19)   0       +4.3        n/a    not routed    8,101
+=====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
+
+The records are in this folder: `First synthesis`_, `First placement of both
+levels`_ and `Bench and mutants`_.
+
+.. _First synthesis: first_synthesis.rst
+.. _First placement of both levels: first_placement.rst
+.. _Bench and mutants: bench_and_mutants.rst
