@@ -22,3 +22,5 @@ ci:
 model:
 	python3 model/gen_constants.py
 	python3 model/gen_cases.py
+
+include scripts/signoff.mk

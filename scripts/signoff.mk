@@ -1,0 +1,104 @@
+# checks beyond those of the signoff command, run on the final results
+# every path below can be overridden on the command line
+
+LANE_PLACE_DB ?= build/pcs_lane/place.odb
+LANE_CTS_DB ?= build/pcs_lane/cts.odb
+LANE_FINAL_DB ?= build/pcs_lane/final.odb
+LANE_FINAL_V ?= build/pcs_lane/final.v
+LANE_SPEF ?= build/pcs_lane/final.spef
+LANE_FLOORPLAN_DB ?= build/pcs_lane/floorplan.odb
+LANE_STITCH_LOG ?= build/pcs_lane/orfs/logs/asap7/pcs_lane/base/3_3_place_gp.log
+TILE_PLACE_DB ?= build/pcs_tile/place.odb
+TILE_FINAL_DB ?= build/pcs_tile/final.odb
+TILE_FINAL_V ?= build/pcs_tile/final.v
+TILE_SPEF ?= build/pcs_tile/final.spef
+TILE_FLOORPLAN_DB ?= build/pcs_tile/floorplan.odb
+TILE_STITCH_LOG ?= build/pcs_tile/orfs/logs/asap7/pcs_tile/base/3_3_place_gp.log
+
+SCRIPT_CHECKS = scripts-scan-shift-lane scripts-scan-shift-tile scripts-reset-sim scripts-gray-buses-lane \
+  scripts-gray-buses-tile scripts-slvt-share-lane scripts-slvt-share-tile scripts-utilization-lane \
+  scripts-utilization-tile scripts-clock-tree scripts-flat-timing
+
+.PHONY: scripts-signoff scripts-faults $(SCRIPT_CHECKS)
+
+# every check runs even when an earlier one fails, and the target fails if any did
+scripts-signoff:
+	@failed=""; \
+	for check in $(SCRIPT_CHECKS); do \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
+
+# the chains as stitched at placement are the order that the final netlist must keep
+scripts-scan-shift-lane:
+	scripts/scan_shift.py --level pcs_lane --netlist $(LANE_PLACE_DB) --stitch-log $(LANE_STITCH_LOG) \
+	  --work build/scripts/scan_shift/pcs_lane_place
+	scripts/scan_shift.py --level pcs_lane --netlist $(LANE_FINAL_V) --stitch-log $(LANE_STITCH_LOG) \
+	  --order build/scripts/scan_shift/pcs_lane_place/chains.txt
+
+scripts-scan-shift-tile:
+	scripts/scan_shift.py --level pcs_tile --netlist $(TILE_PLACE_DB) --stitch-log $(TILE_STITCH_LOG) \
+	  --work build/scripts/scan_shift/pcs_tile_place
+	scripts/scan_shift.py --level pcs_tile --netlist $(TILE_FINAL_V) --stitch-log $(TILE_STITCH_LOG) \
+	  --order build/scripts/scan_shift/pcs_tile_place/chains.txt
+
+scripts-reset-sim:
+	scripts/reset_sim.py
+
+scripts-gray-buses-lane:
+	scripts/gray_buses.tcl --level pcs_lane --db $(LANE_FINAL_DB) --spef $(LANE_SPEF)
+
+scripts-gray-buses-tile:
+	scripts/gray_buses.tcl --level pcs_tile --db $(LANE_FINAL_DB) --spef $(LANE_SPEF)
+
+scripts-slvt-share-lane:
+	scripts/slvt_share.py $(LANE_FINAL_DB)
+
+scripts-slvt-share-tile:
+	scripts/slvt_share.py $(TILE_FINAL_DB)
+
+scripts-utilization-lane:
+	scripts/utilization.tcl --level pcs_lane --db $(LANE_FINAL_DB) --floorplan $(LANE_FLOORPLAN_DB)
+
+scripts-utilization-tile:
+	scripts/utilization.tcl --level pcs_tile --db $(TILE_FINAL_DB) --floorplan $(TILE_FLOORPLAN_DB)
+
+scripts-clock-tree:
+	scripts/clock_tree.tcl --tile-netlist $(TILE_FINAL_V) --tile-spef $(TILE_SPEF) \
+	  --lane-netlist $(LANE_FINAL_V) --lane-spef $(LANE_SPEF)
+
+scripts-flat-timing:
+	scripts/flat_timing.tcl --tile-netlist $(TILE_FINAL_V) --tile-spef $(TILE_SPEF) \
+	  --lane-netlist $(LANE_FINAL_V) --lane-spef $(LANE_SPEF)
+
+# each check must fail on its deliberate bad input from tests/faults, and for the planted reason
+FAULT_WORK = build/scripts/faults
+
+define expect_failure
+	@if $(1) > $(FAULT_WORK)/$(4).log 2>&1; then \
+	  echo "FAIL $(4): the bad input passed, see $(FAULT_WORK)/$(4).log"; exit 1; \
+	elif grep -q '^FAIL $(2): .*$(3)' $(FAULT_WORK)/$(4).log; then \
+	  echo "pass  $(4): $$(grep '^FAIL ' $(FAULT_WORK)/$(4).log | tail -1)"; \
+	else \
+	  echo "FAIL $(4): the bad input failed for another reason, see $(FAULT_WORK)/$(4).log"; exit 1; \
+	fi
+endef
+
+scripts-faults:
+	@mkdir -p $(FAULT_WORK)
+	$(call expect_failure,scripts/scan_shift.py --level pcs_lane --netlist tests/faults/scan_shift_rx_mux.v \
+	  --work $(FAULT_WORK)/scan_shift_rx_mux,scan_shift,chain 2: cycle,scan_shift_rx_mux)
+	$(call expect_failure,scripts/scan_shift.py --level pcs_lane --netlist tests/faults/scan_shift_no_lockup.v \
+	  --work $(FAULT_WORK)/scan_shift_no_lockup,scan_shift,without a lockup latch,scan_shift_no_lockup)
+	$(call expect_failure,scripts/reset_sim.py --replace rtl/tx_gearbox.sv=tests/faults/reset_sim_tx_gearbox.sv \
+	  --work $(FAULT_WORK)/reset_sim,reset_sim,sd_tx_data,reset_sim)
+	$(call expect_failure,scripts/gray_buses.tcl --db $(LANE_PLACE_DB) --estimate \
+	  --sdc tests/faults/gray_buses_long_wire.sdc,gray_buses,rx_elastic_buffer write_gray,gray_buses)
+	$(call expect_failure,scripts/slvt_share.py tests/faults/slvt_share_netlist.v,slvt_share,SLVT share,slvt_share)
+	@FAULT_DB=$(LANE_PLACE_DB) FAULT_OUT=$(FAULT_WORK)/lane_m7.odb \
+	  openroad -no_init -no_splash -exit tests/faults/utilization_m7_strap.tcl > $(FAULT_WORK)/lane_m7.log 2>&1
+	$(call expect_failure,scripts/utilization.tcl --level pcs_lane --db $(FAULT_WORK)/lane_m7.odb --unrouted,utilization,above M6,utilization)
+	$(call expect_failure,scripts/clock_tree.tcl --level pcs_lane --estimate --lane-db $(LANE_CTS_DB) \
+	  --work $(FAULT_WORK)/clock_tree --sdc tests/faults/clock_tree_slow_cells.sdc,clock_tree,insertion,clock_tree)
+	$(call expect_failure,scripts/flat_timing.tcl --estimate --tile-db $(TILE_PLACE_DB) --lane-db $(LANE_PLACE_DB) \
+	  --work $(FAULT_WORK)/flat_timing --modes shift --shift-sdc tests/faults/flat_timing_shift_uncertainty.sdc,flat_timing,shift slow: setup,flat_timing)
