@@ -66,8 +66,13 @@ The run records are in [runs/](runs/runs.rst).
   design is sized to 25,000.
 - Scan chains are stitched but not balanced or simulated; gate-level
   simulation and coverage are not run yet.
-- The project's own sign-off scripts (`scripts/`) are written but wait for
-  routed results.
+- The project's own sign-off scripts (`scripts/`, `make scripts-signoff`) wait
+  for routed results. On the placed databases, three of the twelve SRAMs face
+  away from the logic that the placer put beside them (the flow's own check,
+  which takes the bank's center, passes them), and flat functional timing on
+  placement estimates misses by 222.9 ps on `scan_out[29]`, lane 7's chain to
+  the west-end scan pins, which functional mode times with a 500 ps budget.
+- Pre-tree hold is not repaired (lane -21.6 ps at the fast corner).
 
 ## Use
 
