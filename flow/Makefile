@@ -1,7 +1,7 @@
 LEVEL ?= pcs_lane
 stage = flow/scripts/stage.sh $(LEVEL)
 
-.PHONY: synth floorplan place abstract check faults
+.PHONY: synth floorplan place cts grt route abstract check faults
 
 synth:
 ifeq ($(LEVEL),pcs_tile)
@@ -14,6 +14,15 @@ floorplan: synth
 
 place: floorplan
 	$(stage) place
+
+cts: place
+	$(stage) cts
+
+grt: cts
+	$(stage) grt
+
+route: grt
+	$(stage) route
 
 abstract: place
 	$(stage) abstract

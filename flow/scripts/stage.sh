@@ -66,6 +66,20 @@ case $stage in
       flow/scripts/pre_resize.tcl flow/scripts/post_detail_place.tcl flow/scripts/place_report.tcl flow/scripts/check_grid.tcl
       flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py)
     ;;
+  cts)
+    section="clock tree"
+    inputs=($build/place.odb $build/place.sdc constraints/${level}_*.sdc flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
+      flow/scripts/stage_report.tcl flow/scripts/tree_report.tcl)
+    ;;
+  grt)
+    section="global route"
+    inputs=($build/cts.odb $build/cts.sdc constraints/${level}_*.sdc flow/scripts/pre_global_route.tcl
+      flow/scripts/post_global_route.tcl flow/scripts/stage_report.tcl flow/scripts/tree_report.tcl)
+    ;;
+  route)
+    section="detailed route"
+    inputs=($build/grt.odb $build/grt.sdc)
+    ;;
   abstract)
     section=abstract
     inputs=($build/place.odb constraints/${level}_*.sdc flow/scripts/abstract.tcl)
@@ -132,6 +146,46 @@ case $stage in
     cp "$reports/place_timing.rpt" "$build/place_timing.rpt"
     PCS_DB=$build/place.odb PCS_PICTURE=$PWD/$build/place.png PROJECT_DIR=$PWD \
       openroad -no_init -no_splash -exit flow/scripts/layout_picture.tcl > "$build/place_picture.log" 2>&1
+    ;;
+  cts)
+    cp "$build/place.odb" "$results/3_place.odb"
+    cp "$build/place.sdc" "$results/3_place.sdc"
+    rm -f "$results"/4_* "$build/cts.rpt"
+    "${orfs[@]}" do-cts
+    cp "$results/4_cts.odb" "$build/cts.odb"
+    cp "$results/4_cts.sdc" "$build/cts.sdc"
+    for sdc in constraints/${level}_func.sdc constraints/${level}_shift.sdc; do
+      PCS_DB=$PWD/$build/cts.odb PCS_MODE_SDC=$PWD/$sdc PCS_REPORT=$PWD/$build/cts.rpt "${orfs[@]}" \
+        RUN_SCRIPT=$PWD/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=4_2_report_$(basename $sdc .sdc) run
+    done
+    ;;
+  grt)
+    cp "$build/cts.odb" "$results/4_cts.odb"
+    cp "$build/cts.sdc" "$results/4_cts.sdc"
+    rm -f "$results"/5_* "$build/grt.rpt"
+    PCS_GRT_REPORT=$PWD/$build/grt.rpt "${orfs[@]}" do-5_1_grt
+    cp "$results/5_1_grt.odb" "$build/grt.odb"
+    cp "$results/5_1_grt.sdc" "$build/grt.sdc"
+
+    # overflow from the last congestion table, which must read zero
+    log=$work/logs/asap7/$level/base/5_1_grt.log
+    overflow=$(awk '/^Total +[0-9]+ +[0-9]+ +[0-9.]+%/ {total = $NF} END {print total}' "$log")
+    echo "global route overflow: ${overflow:-missing}" >> "$build/grt.rpt"
+    if [ "${overflow:-missing}" != 0 ]; then
+      echo "global route overflow is ${overflow:-missing}, not 0" >&2
+      exit 1
+    fi
+    PCS_DB=$PWD/$build/grt.odb PCS_MODE_SDC=$PWD/constraints/${level}_shift.sdc PCS_REPORT=$PWD/$build/grt.rpt "${orfs[@]}" \
+      RUN_SCRIPT=$PWD/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=5_1_report_shift run
+    ;;
+  route)
+    cp "$build/grt.odb" "$results/5_1_grt.odb"
+    cp "$build/grt.sdc" "$results/5_1_grt.sdc"
+    rm -f "$results"/5_2_* "$results"/5_3_* "$results"/5_route.*
+    "${orfs[@]}" do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+    cp "$results/5_route.odb" "$build/route.odb"
+    cp "$results/5_route.sdc" "$build/route.sdc"
+    cp "$reports/5_route_drc.rpt" "$build/route_drc.rpt"
     ;;
   abstract)
     # one corner a session, or every view gets the slow corner's clock-to-output
