@@ -12,11 +12,14 @@ run                                    level       stage reached    WNS (ps)  TN
 `First synthesis`_                     pcs_tile    synthesis        n/a       n/a     n/a         n/a    n/a           6,497
 `First placement of both levels`_      pcs_lane    placement        0 (+96)   0       -21.6       n/a    not routed    3,939
 `First placement of both levels`_      pcs_tile    placement        0 (+19)   0       +4.3        n/a    not routed    8,101
+`Lane clock tree and global route`_    pcs_lane    global route     0 (+16)   0       +9.0        0      not routed    n/a
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
-levels`_ and `Bench and mutants`_.
+levels`_, `Bench and mutants`_ and `Lane clock tree and global route`_. The
+global-route row has propagated clocks and global-route parasitics.
 
 .. _First synthesis: first_synthesis.rst
 .. _First placement of both levels: first_placement.rst
 .. _Bench and mutants: bench_and_mutants.rst
+.. _Lane clock tree and global route: lane_clock_tree.rst

@@ -14,12 +14,14 @@ AXI4-Lite register port.
 ![Tile after placement: eight lanes along the south edge, the top strip above](runs/img/pcs_tile_place.png)
 
 The design is not signed off. Both levels are synthesized at full size and
-placed; the clock tree, routing and the sign-off run are open.
+placed, and the lane has its clock trees and global route. Detailed routing,
+the tile's clock tree and the sign-off run are open.
 
 ## Targets and results
 
-Figures are from commit `c26f423` (placement, synthesis) and `1c75565`
-(testbench and mutants), in the runs named.
+Figures are from commit `c26f423` (placement, synthesis), `1c75565`
+(testbench and mutants) and `58a9168` (lane clock tree and global route), in
+the runs named.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -36,7 +38,8 @@ Figures are from commit `c26f423` (placement, synthesis) and `1c75565`
 | setup at SS, core_clk 1.0 GHz (ideal clocks) | slack not negative | lane +96 ps, tile +19 ps | First placement |
 | hold at FF (before the clock tree) | slack not negative | lane -21.6 ps, tile +4.3 ps | First placement |
 | SLVT share | at most 35% of instances | lane 17.7%, tile 5.7% (placed) | First placement |
-| clock skew and insertion | 100 ps and 600 ps core; 80 and 350 ps rx, tx | not measured, no tree yet | |
+| clock skew and insertion | 100 ps and 600 ps core over nine blocks; 80 and 350 ps rx, tx | lane alone: rx 48 ps, 262 ps; tx 51 ps, 260 ps; core 54 ps, 258 ps (plan's lane share 250 ps); tile not built | Lane clock tree and global route |
+| lane after the tree and global route | setup and hold not negative, overflow 0 | func setup +15.6 ps, hold +9.0 ps, overflow 0; shift hold -12.7 ps | Lane clock tree and global route |
 | Gray buses | 700 ps a bit, 150 ps spread | not measured, no routing yet | |
 | IR drop | 2% tile, 1% lane | not measured | |
 | DRC and LVS | kit deck clean | not run | |
@@ -59,7 +62,12 @@ The run records are in [runs/](runs/runs.rst).
 
 ## Open
 
-- Clock trees, routing, GDS, views and the whole sign-off run at both levels.
+- The tile's clock tree, detailed routing of both levels (a trial on the lane
+  left 3,472 violations in its second iteration when stopped), GDS, views from
+  routed databases and the whole sign-off run at both levels.
+- Shift-mode hold in the lane (-12.7 ps at the fast corner): the flow repairs
+  hold in the functional mode only.
+- The lane's core_clk insertion is 8 to 19 ps over the plan's 250 ps share.
 - The top has 50,240 cells at synthesis against 17,000 planned, within 2% of
   the tile limits' bound of 51,000.
 - The lane limits plan 50,000 cells, twice the 25,000 of the requirements; the
