@@ -1,7 +1,7 @@
 LEVEL ?= pcs_lane
 stage = flow/scripts/stage.sh $(LEVEL)
 
-.PHONY: synth floorplan place cts grt route abstract check faults
+.PHONY: synth floorplan place cts grt route final abstract views check faults
 
 synth:
 ifeq ($(LEVEL),pcs_tile)
@@ -24,8 +24,14 @@ grt: cts
 route: grt
 	$(stage) route
 
-abstract: place
+final: route
+	$(stage) final
+
+abstract: cts
 	$(stage) abstract
+
+views: final
+	$(stage) views
 
 # checks read the databases already built, and fail where one is missing
 check:

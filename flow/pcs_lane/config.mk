@@ -39,12 +39,15 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
 # clock tree
-export CTS_BUF_LIST = BUFx12_ASAP7_75t_L
+# slvt buffers take about 15% off the tree's insertion, for the core's 250 ps share
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
 export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-export PCS_SDC = $(SDC_FILE)
+export PCS_SDC = $(PROJECT_DIR)/constraints/pcs_lane_flow.sdc
 export HOLD_SLACK_MARGIN = 10
+# insertion and skew limits in ps for the tree reports
+export PCS_TREE_LIMITS = core_clk 250 80 rx_clk 350 80 tx_clk 350 80
 
 # global route
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl

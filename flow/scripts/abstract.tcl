@@ -6,21 +6,23 @@ set corner $::env(CORNERS)
 
 # no input drivers, because the lane's own clock port driver would be counted into every arc
 proc set_driving_cell {args} {}
+set ::clock_tree_built 1
 read_sdc $::env(PROJECT_DIR)/constraints/pcs_lane_func.sdc
 
 # one view serves both modes, since scan_clk reaches every register through the clock muxes
 unset_case_analysis [get_ports scan_mode]
 unset_case_analysis [get_ports scan_en]
 create_clock -name scan_clk -period 10000 [get_ports scan_clk]
+set_propagated_clock [all_clocks]
 
-# the placed lane has no tree yet, so its planned insertion stands in
-set_clock_latency 250 [get_clocks core_clk]
-set_clock_latency 350 [get_clocks {rx_clk tx_clk}]
-set_clock_latency 300 [get_clocks scan_clk]
-
+# the built tree's parasitics: extracted from the routed lane, estimated before it is routed
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(PCS_SPEF)]} {
+  read_spef $::env(PCS_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name pcs_lane_$corner -cell_name pcs_lane $::env(PCS_OUT)/pcs_lane_$corner.lib
-if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(PCS_OUT)/pcs_lane.lef
+if {$corner eq "slow" && [info exists ::env(PCS_LEF)]} {
+  write_abstract_lef -bloat_occupied_layers $::env(PCS_LEF)
 }

@@ -3,4 +3,4 @@ source $::env(PROJECT_DIR)/flow/scripts/tree_report.tcl
 # functional mode with global-route parasitics, while the routes are still in memory
 estimate_parasitics -global_routing
 file delete $::env(PCS_GRT_REPORT)
-write_tree_report $::env(PCS_GRT_REPORT) "func mode, global-route parasitics" {core_clk 250 80 rx_clk 350 80 tx_clk 350 80}
+write_tree_report $::env(PCS_GRT_REPORT) "func mode, global-route parasitics" $::env(PCS_TREE_LIMITS)

@@ -41,6 +41,9 @@ config_through() {
   awk -v last="$1" '$0 == "# " last {found = 1} found && /^# / && $0 != "# " last {exit} {print}' "$config"
 }
 
+# the flow's own constraints, read from the clock tree on, stay out of the earlier stages' inputs
+mode_sdc=$(ls constraints/${level}_*.sdc | grep -v _flow.sdc)
+
 dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 orfs=(make -f "$FLOW_HOME/Makefile" --no-print-directory
   DESIGN_CONFIG="$PWD/$config" WORK_HOME="$work" NUM_CORES=4 "DONT_USE_CELLS=$dont_use")
@@ -50,14 +53,14 @@ case $stage in
     verilog=$(rtl_files | tr '\n' ' ')
     orfs+=("VERILOG_FILES=$verilog")
     section=synthesis
-    inputs=($verilog rtl/*.svh constraints/${level}_*.sdc flow/scripts/scan_swap.tcl)
+    inputs=($verilog rtl/*.svh $mode_sdc flow/scripts/scan_swap.tcl)
     if [ "$level" = pcs_tile ]; then
       inputs+=(build/pcs_lane/pcs_lane.lef build/pcs_lane/pcs_lane_slow.lib build/pcs_lane/pcs_lane_fast.lib)
     fi
     ;;
   floorplan)
     section=floorplan
-    inputs=($build/synth.odb $build/synth.sdc constraints/${level}_*.sdc flow/scripts/${level#pcs_}_*.tcl
+    inputs=($build/synth.odb $build/synth.sdc $mode_sdc flow/scripts/${level#pcs_}_*.tcl
       flow/scripts/pins.tcl flow/scripts/check_constraints.tcl flow/scripts/timing_checks.tcl flow/scripts/check_grid.tcl)
     ;;
   place)
@@ -79,10 +82,22 @@ case $stage in
   route)
     section="detailed route"
     inputs=($build/grt.odb $build/grt.sdc)
+    orfs+=(NUM_CORES=8)
+    ;;
+  final)
+    section="detailed route"
+    inputs=($build/route.odb $build/route.sdc)
+    if [ "$level" = pcs_tile ]; then
+      inputs+=(build/pcs_lane/6_final.gds)
+    fi
     ;;
   abstract)
     section=abstract
-    inputs=($build/place.odb constraints/${level}_*.sdc flow/scripts/abstract.tcl)
+    inputs=($build/cts.odb $mode_sdc flow/scripts/abstract.tcl)
+    ;;
+  views)
+    section=abstract
+    inputs=($build/6_final.odb $build/6_final.spef $mode_sdc flow/scripts/abstract.tcl)
     ;;
   *)
     echo "unknown stage $stage" >&2
@@ -187,11 +202,29 @@ case $stage in
     cp "$results/5_route.sdc" "$build/route.sdc"
     cp "$reports/5_route_drc.rpt" "$build/route_drc.rpt"
     ;;
+  final)
+    cp "$build/route.odb" "$results/5_route.odb"
+    cp "$build/route.sdc" "$results/5_route.sdc"
+    rm -f "$results"/6_*
+    "${orfs[@]}" do-finish do-gds
+    for kind in odb v spef gds; do
+      cp "$results/6_final.$kind" "$build/6_final.$kind"
+    done
+    ;;
   abstract)
-    # one corner a session, or every view gets the slow corner's clock-to-output
+    # the tile is built on views of the lane after its tree, one corner a session, or every view gets
+    # the slow corner's clock-to-output
     for corner in slow typical fast; do
-      PCS_DB=$PWD/$build/place.odb PCS_OUT=$PWD/$build "${orfs[@]}" CORNERS=$corner \
+      PCS_DB=$PWD/$build/cts.odb PCS_OUT=$PWD/$build PCS_LEF=$PWD/$build/pcs_lane.lef "${orfs[@]}" CORNERS=$corner \
         RUN_SCRIPT=$PWD/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$corner run
+    done
+    ;;
+  views)
+    # sign-off views of the tile from the routed lane and its extracted parasitics
+    mkdir -p "$build/views"
+    for corner in slow typical fast; do
+      PCS_DB=$PWD/$build/6_final.odb PCS_SPEF=$PWD/$build/6_final.spef PCS_OUT=$PWD/$build/views "${orfs[@]}" CORNERS=$corner \
+        RUN_SCRIPT=$PWD/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_$corner run
     done
     ;;
 esac

@@ -6,7 +6,7 @@ read_db $::env(PCS_DB)
 
 set ::clock_tree_built 1
 read_sdc $::env(PCS_MODE_SDC)
-set mode [string map {pcs_lane_ ""} [file rootname [file tail $::env(PCS_MODE_SDC)]]]
+regsub {^pcs_[a-z]+_} [file rootname [file tail $::env(PCS_MODE_SDC)]] "" mode
 
 # an ICG held open by scan_en passes no edge in OpenSTA, so shift mode frees the enable to time the gated registers,
 # and drops its own paths because it stays high through the shift
@@ -23,6 +23,6 @@ estimate_parasitics -placement
 if {$mode eq "shift"} {
   set limits {scan_clk - -}
 } else {
-  set limits {core_clk 250 80 rx_clk 350 80 tx_clk 350 80}
+  set limits $::env(PCS_TREE_LIMITS)
 }
 write_tree_report $::env(PCS_REPORT) "$mode mode, [file tail $::env(PCS_DB)], placement parasitics" $limits
