@@ -236,6 +236,23 @@ module far_end (
           expected_lock_losses[lane]++;
         end
       end
+      // register length above two: zero syndromes below the first nonzero one, which no
+      // pattern of one or two symbols gives, or a single error broken only in S_3
+      INJECT_NONZERO_SYNDROMES: begin
+        for (int j = 0; j < 4; j++) begin
+          target[10 * j +: 10] = item.region[j] ? symbol_t'($urandom_range(1023, 1)) : '0;
+        end
+        line = line_code::encode(packet_a, packet_b) ^ syndrome_pattern(target);
+        push_bits(line, 300);
+        push_uncorrectable(line);
+      end
+      INJECT_LATE_DISCREPANCY: begin
+        target = line_code::single_error_syndromes($urandom_range(29), value);
+        target[39:30] = target[39:30] ^ symbol_t'($urandom_range(1023, 1));
+        line = line_code::encode(packet_a, packet_b) ^ syndrome_pattern(target);
+        push_bits(line, 300);
+        push_uncorrectable(line);
+      end
       INJECT_FAR_ROOT: begin
         target = line_code::single_error_syndromes(30 + $urandom_range(992), value);
         line = line_code::encode(packet_a, packet_b) ^ syndrome_pattern(target);

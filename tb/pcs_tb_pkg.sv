@@ -333,7 +333,9 @@ package pcs_tb_pkg;
     INJECT_CONSTANT_LOCATOR,
     INJECT_FAR_ROOT,
     INJECT_ONE_FAR_ROOT,
-    INJECT_LOCK_LOSS
+    INJECT_LOCK_LOSS,
+    INJECT_NONZERO_SYNDROMES,
+    INJECT_LATE_DISCREPANCY
   } inject_t;
 
   typedef struct packed {

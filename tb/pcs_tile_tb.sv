@@ -801,6 +801,10 @@ module pcs_tile_tb;
       inject(lane, INJECT_CONSTANT_LOCATOR, 0, 0, 1, 2);
       inject(lane, INJECT_FAR_ROOT, 0, 0, 1, 2);
       inject(lane, INJECT_ONE_FAR_ROOT, 0, 0, 1, 2);
+      inject(lane, INJECT_NONZERO_SYNDROMES, 0, 4'b1000, 1, 1);
+      inject(lane, INJECT_NONZERO_SYNDROMES, 0, 4'b0100, 1, 1);
+      inject(lane, INJECT_NONZERO_SYNDROMES, 0, 4'b1100, 1, 1);
+      inject(lane, INJECT_LATE_DISCREPANCY, 0, 0, 1, 2);
       inject(lane, INJECT_CONSTANT_LOCATOR, 0, 0, 3, 15);
       if (lane >= 6) begin
         inject(lane, INJECT_LOCK_LOSS, 0, 0, 20, 24);
@@ -822,6 +826,7 @@ module pcs_tile_tb;
   task automatic run_reset_core();
     logic [31:0] data;
     logic [1:0] response;
+    int cut_reads;
     start_tile(8'hFF);
     wait_lock(8'hFF, 4000.0);
     core_wait(500);
@@ -871,6 +876,31 @@ module pcs_tile_tb;
     end
     $display("cut read answered %b, cut write %b", axi_read_response, axi_write_response);
     expect_register(LANE_ENABLE, 32'h0, "LANE_ENABLE after a write cut by the core reset");
+
+    // reads issued on both sides of a core reset: answered before it, cut by it, or taken after it
+    cut_reads = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      core_wait(20);
+      fork
+        begin
+          #(1.0 * trial);
+          axi_read(ID, data, response);
+        end
+        begin
+          #(4.0);
+          core_reset(20, 1'b0, '0, OKAY);
+        end
+      join
+      if (response == SLVERR && data == 32'h0) begin
+        cut_reads++;
+      end else if (response != OKAY || data != 32'h50435331) begin
+        bench_error($sformatf("read of ID issued %0d ns before a core reset answered %h %b", 4 - trial, data, response));
+      end
+    end
+    $display("%0d of 12 reads cut by the core reset", cut_reads);
+    if (cut_reads == 0) begin
+      bench_error("no read cut by the core reset");
+    end
     set_lanes(8'hFF);
     wait_lock(8'hFF, 4000.0);
     core_wait(300);
@@ -963,12 +993,28 @@ module pcs_tile_tb;
   endtask
 
   task automatic run_lane_enable();
+    logic [1:0] response;
     start_tile(8'hFF);
     wait_lock(8'hFF, 4000.0);
     core_wait(300);
     set_lanes(8'h6F);
     core_wait(300);
     expect_register(LOCK_STATUS, 32'h6F6F, "LOCK_STATUS with lanes 4 and 7 off");
+
+    // receive delay clears on lanes that deliver nothing
+    axi_write(lane_register(RX_DELAY, 4), 32'h0, 4'h0, 0, response);
+    if (response != OKAY) begin
+      bench_error($sformatf("RX_DELAY4 write without strobes answered %b", response));
+    end
+    expect_register(lane_register(RX_DELAY, 4), 32'h0000_1616, "RX_DELAY4 after a write without strobes");
+    axi_write(lane_register(RX_DELAY, 4), 32'h0, 4'h2, 0, response);
+    if (response != OKAY) begin
+      bench_error($sformatf("RX_DELAY4 clear answered %b", response));
+    end
+    expect_register(lane_register(RX_DELAY, 4), 32'h0000_001F, "RX_DELAY4 after a clear");
+    write_register(lane_register(RX_DELAY, 7), 32'h0);
+    expect_register(lane_register(RX_DELAY, 7), 32'h0000_001F, "RX_DELAY7 after a clear");
+    expect_register(lane_register(RX_DELAY, 5), 32'h0000_1616, "RX_DELAY5 beside the clears");
     set_lanes(8'hFF);
     wait_lock(8'h90, 4000.0);
     core_wait(300);
@@ -1322,6 +1368,8 @@ module pcs_tile_tb;
     int event_first;
     int clear_first;
     int same_edges;
+    int fresh;
+    int refilled;
     logic [11:0] unmapped [10] = '{12'h00C, 12'h010, 12'h0FC, 12'h118, 12'h11C, 12'h200, 12'h2F8, 12'hFFC,
                                    12'h001, 12'h10A};
     start_tile(8'hFF);
@@ -1411,6 +1459,34 @@ module pcs_tile_tb;
     end
     if (same_edges != 24) begin
       bench_error("read and clear not accepted on one edge");
+    end
+
+    // receive delay clears at every offset from a codeword at the port
+    fresh = 0;
+    refilled = 0;
+    for (int trial = 0; trial < 28; trial++) begin
+      lane = trial % 8;
+      while (!lrx_valid[lane]) begin
+        core_wait(1);
+      end
+      core_wait(trial % 14);
+      axi_run(5'b11111, lane_register(RX_DELAY, lane), lane_register(RX_DELAY, lane), 32'h0, 4'h1, 0);
+      if (axi_read_data != 32'h0000_1616) begin
+        bench_error($sformatf("lane %0d: RX_DELAY read beside its clear %h, expected 22 and 22", lane, axi_read_data));
+      end
+      read_register(lane_register(RX_DELAY, lane), read_value);
+      if (read_value == 32'h0000_001F) begin
+        fresh++;
+      end else if (read_value == 32'h0000_1616) begin
+        refilled++;
+      end else begin
+        bench_error($sformatf("lane %0d: RX_DELAY reads %h after a clear, expected 31 and 0 or 22 and 22",
+                              lane, read_value));
+      end
+    end
+    $display("receive delay clears: %0d read before the next codeword, %0d after it", fresh, refilled);
+    if (fresh == 0 || refilled == 0) begin
+      bench_error("receive delay clear sweep did not cross a codeword");
     end
 
     // reads that meet an increment

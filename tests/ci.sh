@@ -29,8 +29,8 @@ step() {
 step model python3 -m pytest -q -p no:cacheprovider model/
 
 # specification, bench and mutants at both levels
-step lane_function signoff run signoff/pcs_lane.toml --only lock,design,bench,mutants --out "$out/signoff_lane"
-step tile_function signoff run signoff/pcs_tile.toml --only lock,design,bench,mutants --out "$out/signoff_tile"
+step lane_function signoff run signoff/pcs_lane.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_lane"
+step tile_function signoff run signoff/pcs_tile.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_tile"
 
 # lane through placement, with the flow's own stops on constraints, macros and supplies
 step lane_place make pcs_lane-place
