@@ -63,15 +63,35 @@ module lane_stats #(
   // saturating counters
   logic [4:0]       increment;
   logic [4:0][15:0] count;
+  logic             sample;
+  logic [4:0]       delay;
 
   assign increment = event_stage[EVENT_STAGES - 1][4:0];
+
+  // a clear lands one core cycle after the cfg edge that captures read data, so the event
+  // applied at that edge is carried into the cleared value instead of being lost
+  logic [4:0] increment_last;
+  logic       sample_last;
+  logic [4:0] delay_last;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      increment_last <= '0;
+      sample_last <= 1'b0;
+      delay_last <= '0;
+    end else begin
+      increment_last <= increment;
+      sample_last <= sample;
+      delay_last <= delay;
+    end
+  end
 
   for (genvar counter = 0; counter < 5; counter++) begin : g_counter
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         count[counter] <= 16'd0;
       end else if (clear[counter]) begin
-        count[counter] <= {15'd0, increment[counter]};
+        count[counter] <= 16'(increment_last[counter]) + 16'(increment[counter]);
       end else if (increment[counter] && count[counter] != 16'hFFFF) begin
         count[counter] <= count[counter] + 16'd1;
       end
@@ -85,19 +105,35 @@ module lane_stats #(
   assign prim_mismatch_count = count[4];
 
   // receive delay
-  logic       sample;
-  logic [4:0] delay;
-
   assign sample = event_stage[EVENT_STAGES - 1][5];
   assign delay = time_count - time_stage[EVENT_STAGES - 1] - 5'(CAPTURE_OFFSET + EVENT_STAGES);
+
+  // reset values updated with the samples of this cycle and the last
+  logic [4:0] lowest;
+  logic [4:0] highest;
+
+  always_comb begin
+    lowest = 5'd31;
+    highest = 5'd0;
+    if (sample_last) begin
+      lowest = delay_last;
+      highest = delay_last;
+    end
+    if (sample && delay < lowest) begin
+      lowest = delay;
+    end
+    if (sample && delay > highest) begin
+      highest = delay;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       delay_minimum <= 5'd31;
       delay_maximum <= 5'd0;
     end else if (clear[5]) begin
-      delay_minimum <= sample ? delay : 5'd31;
-      delay_maximum <= sample ? delay : 5'd0;
+      delay_minimum <= lowest;
+      delay_maximum <= highest;
     end else if (sample) begin
       if (delay < delay_minimum) begin
         delay_minimum <= delay;
