@@ -24,7 +24,15 @@ gds = "build/pcs_lane/6_final.gds"
 lib = { slow = "build/pcs_lane/pcs_lane_slow.lib", typical = "build/pcs_lane/pcs_lane_typical.lib", fast = "build/pcs_lane/pcs_lane_fast.lib" }
 report = "build/signoff/pcs_lane/report.json"
 
-# ports that the limits leave to the project
+# ports that the limits leave to the project; the scan outputs hold still in functional mode, and
+# those of the east lanes cross the die to the west-end scan pins, so they keep 250 ps
+[[timing.port]]
+name = "scan_out*"
+modes = ["func"]
+output_ns = [0.0, 0.25]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5
+
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
