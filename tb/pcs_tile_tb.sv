@@ -1370,6 +1370,9 @@ module pcs_tile_tb;
     int same_edges;
     int fresh;
     int refilled;
+    int read_total;
+    int waited;
+    logic was_valid;
     logic [11:0] unmapped [10] = '{12'h00C, 12'h010, 12'h0FC, 12'h118, 12'h11C, 12'h200, 12'h2F8, 12'hFFC,
                                    12'h001, 12'h10A};
     start_tile(8'hFF);
@@ -1460,6 +1463,57 @@ module pcs_tile_tb;
     if (same_edges != 24) begin
       bench_error("read and clear not accepted on one edge");
     end
+
+    // Read and clear at 0 to 13 cycles after packet A, on both cfg_clk phases, through a run of
+    // corrected codewords. Every sixteenth codeword is clean, because sixteen nonzero syndromes in a
+    // row drop the lock.
+    lane = 1;
+    for (int i = 0; i < 6; i++) begin
+      inject(lane, INJECT_SYMBOLS, 1, 0, 1, 15);
+    end
+    inject_sample_ns[lane] = 0.0;
+    while (inject_sample_ns[lane] == 0.0) begin
+      core_wait(1);
+    end
+    wait_ns(SERDES_TO_PORT_MAX_NS);
+    read_total = 0;
+    same_edges = 0;
+    for (int trial = 0; trial < 28; trial++) begin
+      // cfg_clk is high here when it rose with the edge that loaded packet A
+      waited = 0;
+      do begin
+        was_valid = lrx_valid[lane];
+        core_wait(1);
+        waited++;
+      end while (!(lrx_valid[lane] && !was_valid && cfg_clk == 1'(trial % 2)) && waited < 100);
+      if (waited == 100) begin
+        bench_error($sformatf("lane %0d: no codeword at the port for the clear at offset %0d", lane, trial / 2));
+      end
+      if (trial / 2 > 0) begin
+        core_wait(trial / 2);
+      end
+      axi_run(5'b11111, lane_register(CORRECTED, lane), lane_register(CORRECTED, lane), 32'h0, 4'h1, 0);
+      read_total += int'(axi_read_data);
+      if (axi_read_step == axi_write_step) begin
+        same_edges++;
+      end
+    end
+    if (injections[lane].size() == 0) begin
+      bench_error("corrected codewords ran out before the end of the port sweep");
+    end
+    injections[lane].delete();
+    wait_ns(60.0);
+    read_register(lane_register(CORRECTED, lane), kept_value);
+    $display("port clear sweep: %0d and %0d of %0d corrected codewords read and kept, %0d on one edge",
+             read_total, kept_value, expected_corrected[lane], same_edges);
+    if (read_total + int'(kept_value) != expected_corrected[lane]) begin
+      bench_error($sformatf("lane %0d: read %0d and kept %0d of %0d corrected codewords across 28 clears",
+                            lane, read_total, kept_value, expected_corrected[lane]));
+    end
+    if (same_edges != 28) begin
+      bench_error("read and clear at the port not accepted on one edge");
+    end
+    expected_corrected[lane] = int'(kept_value);
 
     // receive delay clears at every offset from a codeword at the port
     fresh = 0;
