@@ -50,6 +50,16 @@ module packet_buffer (
   logic [1:0][3:0]   buffer_address;
   logic [1:0][129:0] buffer_data;
 
+  // the reset comes through registers that power up in any state, so the checks below start
+  // once an edge has seen it. simulation only: nothing else reads this flag.
+  logic checks_on = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      checks_on <= 1'b1;
+    end
+  end
+
   assign own_slot = phase ? 2'b10 : 2'b01;
   assign incoming = packet_valid & enabled;
 
@@ -115,10 +125,10 @@ module packet_buffer (
     // a write meets at most the two reads of one codeword, so the buffer is free again
     // before the lane's next packet, at least five cycles later
     always_ff @(posedge clk) begin
-      if (rst_n && to_buffer[lane]) begin
+      if (checks_on && rst_n && to_buffer[lane]) begin
         assert (!buffer_valid[lane] || buffer_write[lane]);
       end
-      if (rst_n && read_request[lane]) begin
+      if (checks_on && rst_n && read_request[lane]) begin
         assert (!read_busy[lane]);
       end
     end

@@ -181,8 +181,9 @@ module link_layer #(
         end
       end
 
-      // a transfer at the next edge is decided by what is seen now
-      ready = ltx_ready;
+      // a transfer at the next edge is decided by what is seen now. ready counts once the resets
+      // have acted: before that it is a power-up value, and a core reset starts a new group.
+      ready = ltx_ready && ports_checked;
       if (last_disruption == 0 && link_disruption[lane] != 0 && group_index != 0) begin
         group_before = 1'b1;
       end
