@@ -47,20 +47,20 @@ for {set lane 0} {$lane < 8} {incr lane} {
 }
 
 # scan ports, held still by the tester in this mode and timed in their chain's domain
-# the lanes' chain outputs get 250 ps, because those of the east lanes cross the die to the west-end scan pins
-set chain_output 250
+# the lanes' chain ports get 250 ps, because those of the east lanes cross the die to the west-end scan pins
+set chain_budget 250
 for {set lane 0} {$lane < 8} {incr lane} {
   foreach chain [list [expr {4 * $lane}] [expr {4 * $lane + 1}]] {
-    set_input_delay {*}$core -max 500 [get_ports scan_in\[$chain\]]
+    set_input_delay {*}$core -max $chain_budget [get_ports scan_in\[$chain\]]
     set_input_delay {*}$core -min 0 [get_ports scan_in\[$chain\]]
-    set_output_delay {*}$core -max $chain_output [get_ports scan_out\[$chain\]]
+    set_output_delay {*}$core -max $chain_budget [get_ports scan_out\[$chain\]]
     set_output_delay {*}$core -min 0 [get_ports scan_out\[$chain\]]
   }
 
   foreach side {rx tx} chain [list [expr {4 * $lane + 2}] [expr {4 * $lane + 3}]] {
-    set_input_delay -clock ${side}_clk$lane -max 500 [get_ports scan_in\[$chain\]]
+    set_input_delay -clock ${side}_clk$lane -max $chain_budget [get_ports scan_in\[$chain\]]
     set_input_delay -clock ${side}_clk$lane -min 0 [get_ports scan_in\[$chain\]]
-    set_output_delay -clock ${side}_clk$lane -max $chain_output [get_ports scan_out\[$chain\]]
+    set_output_delay -clock ${side}_clk$lane -max $chain_budget [get_ports scan_out\[$chain\]]
     set_output_delay -clock ${side}_clk$lane -min 0 [get_ports scan_out\[$chain\]]
   }
 }

@@ -1,7 +1,7 @@
 LEVEL ?= pcs_lane
 stage = flow/scripts/stage.sh $(LEVEL)
 
-.PHONY: synth floorplan place cts grt route final abstract views check faults
+.PHONY: synth floorplan place cts grt route eco final abstract views check faults
 
 synth:
 ifeq ($(LEVEL),pcs_tile)
@@ -24,7 +24,10 @@ grt: cts
 route: grt
 	$(stage) route
 
-final: route
+eco: route
+	$(stage) eco
+
+final: eco
 	$(stage) final
 
 abstract: cts

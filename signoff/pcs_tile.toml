@@ -21,23 +21,16 @@ name = "fakeram_32x46"
 name = "pcs_lane"
 lef = "build/pcs_lane/pcs_lane.lef"
 gds = "build/pcs_lane/6_final.gds"
-lib = { slow = "build/pcs_lane/pcs_lane_slow.lib", typical = "build/pcs_lane/pcs_lane_typical.lib", fast = "build/pcs_lane/pcs_lane_fast.lib" }
+lib = { slow = "build/pcs_lane/views/pcs_lane_slow.lib", typical = "build/pcs_lane/views/pcs_lane_typical.lib", fast = "build/pcs_lane/views/pcs_lane_fast.lib" }
 report = "build/signoff/pcs_lane/report.json"
 
-# ports that the limits leave to the project; the scan outputs hold still in functional mode, and
-# those of the east lanes cross the die to the west-end scan pins, so they keep 250 ps
-[[timing.port]]
-name = "scan_out*"
-modes = ["func"]
-output_ns = [0.0, 0.25]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5
-
+# ports that the limits leave to the project; the scan ports hold still in functional mode, and
+# the chains of the east lanes cross the die to the west-end scan pins, so they keep 250 ps
 [[timing.port]]
 name = "scan_*"
 modes = ["func"]
-input_ns = [0.0, 0.5]
-output_ns = [0.0, 0.5]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.25]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5
 

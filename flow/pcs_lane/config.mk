@@ -57,5 +57,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 # detailed route
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
-# abstract: a view a corner, the typical one for sign-off
+# eco
+# hold margin of the repair on the routed database, in ps
+export PCS_ECO_HOLD_MARGIN = 5
+
+# abstract
+# a view a corner, the typical one for sign-off
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

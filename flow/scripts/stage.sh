@@ -36,9 +36,20 @@ rtl_files() {
   done
 }
 
-# the config up to the end of the stage's own section
+# the config up to the end of the stage's own section; a section starts with a comment after a blank line
 config_through() {
-  awk -v last="$1" '$0 == "# " last {found = 1} found && /^# / && $0 != "# " last {exit} {print}' "$config"
+  awk -v last="$1" '
+    $0 == "# " last && blank {found = 1}
+    found && blank && /^# / && $0 != "# " last {exit}
+    {print; blank = ($0 == "")}' "$config"
+}
+
+# one section alone
+config_section() {
+  awk -v name="$1" '
+    blank && /^# / {found = ($0 == "# " name)}
+    found {print}
+    {blank = ($0 == "")}' "$config"
 }
 
 # the flow's own constraints, read from the clock tree on, stay out of the earlier stages' inputs
@@ -73,6 +84,9 @@ case $stage in
     section="clock tree"
     inputs=($build/place.odb $build/place.sdc constraints/${level}_*.sdc flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
       flow/scripts/stage_report.tcl flow/scripts/tree_report.tcl)
+    if [ "$level" = pcs_tile ]; then
+      inputs+=(flow/scripts/trunk_*.tcl build/pcs_lane/pcs_lane_slow.lib build/pcs_lane/pcs_lane_fast.lib)
+    fi
     ;;
   grt)
     section="global route"
@@ -84,9 +98,14 @@ case $stage in
     inputs=($build/grt.odb $build/grt.sdc)
     orfs+=(NUM_CORES=8)
     ;;
+  eco)
+    section=eco
+    inputs=($build/route.odb $build/route.sdc $mode_sdc flow/scripts/eco.tcl flow/scripts/pre_global_route.tcl)
+    orfs+=(NUM_CORES=8)
+    ;;
   final)
-    section="detailed route"
-    inputs=($build/route.odb $build/route.sdc)
+    section=eco
+    inputs=($build/eco.odb $build/eco.sdc)
     if [ "$level" = pcs_tile ]; then
       inputs+=(build/pcs_lane/6_final.gds)
     fi
@@ -110,7 +129,12 @@ esac
   printf '%s\n' "${orfs[@]}"
   openroad -version
   yosys -V
-  config_through "$section"
+  if [ "$section" = abstract ]; then
+    config_through "clock tree"
+    config_section abstract
+  else
+    config_through "$section"
+  fi
   sha256sum "${inputs[@]}"
 } > "$build/$stage.inputs"
 hash=$(sha256sum < "$build/$stage.inputs" | cut -d' ' -f1)
@@ -202,9 +226,36 @@ case $stage in
     cp "$results/5_route.sdc" "$build/route.sdc"
     cp "$reports/5_route_drc.rpt" "$build/route_drc.rpt"
     ;;
+  eco)
+    # hold repair in each mode on extracted parasitics, then the whole design routed again
+    rm -f "$build"/eco*.odb "$build"/eco*.spef "$build"/eco_*.rpt
+    eco() {
+      PCS_ECO_STEP=$1 PCS_DB=$PWD/$build/$2 PCS_OUT=$PWD/$build/$3 PCS_SPEF=$PWD/$build/eco.spef "${orfs[@]}" \
+        RUN_SCRIPT=$PWD/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$1 run
+    }
+    eco extract route.odb eco_extract.odb
+    eco shift eco_extract.odb eco_shift.odb
+    eco func eco_shift.odb eco_func.odb
+    logs=$work/logs/asap7/$level/base
+    added=$(cat "$logs/5_4_eco_shift.log" "$logs/5_4_eco_func.log" | awk '/FLW-0950/ {sum += $(NF - 1); found++} END {print (found == 2 ? sum : "missing")}')
+    echo "eco: $added cells added"
+    if [ "$added" = 0 ]; then
+      # nothing moved, so the routed wires stand and only the fill goes back
+      cp "$build/eco_func.odb" "$results/5_2_route.odb"
+      cp "$build/route.sdc" "$results/5_1_grt.sdc"
+      rm -f "$results/5_3_fillcell.odb"
+      "${orfs[@]}" do-5_3_fillcell
+      cp "$results/5_3_fillcell.odb" "$build/eco.odb"
+      cp "$build/route_drc.rpt" "$build/eco_drc.rpt"
+    else
+      eco route eco_func.odb eco.odb
+      cp "$reports/eco_drc.rpt" "$build/eco_drc.rpt"
+    fi
+    cp "$build/route.sdc" "$build/eco.sdc"
+    ;;
   final)
-    cp "$build/route.odb" "$results/5_route.odb"
-    cp "$build/route.sdc" "$results/5_route.sdc"
+    cp "$build/eco.odb" "$results/5_route.odb"
+    cp "$build/eco.sdc" "$results/5_route.sdc"
     rm -f "$results"/6_*
     "${orfs[@]}" do-finish do-gds
     for kind in odb v spef gds; do

@@ -1,0 +1,90 @@
+# hold repair on the routed database, one mode a session, then a fresh detailed route
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(PCS_DB)
+set block [ord::get_db_block]
+set level [$block getName]
+set step $::env(PCS_ECO_STEP)
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# extraction drops the router's patch wires, so it runs in a session of its own, after the database is saved
+if {$step eq "extract"} {
+  # the scan stitch named its port buffers with an unescaped inner index, which the extractor's names
+  # don't match, so those cells and nets would lose their parasitics
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    if {[regexp {(^|[^\\])\[[0-9]+\][^\[]} [$object getName]]} {
+      $object rename [regsub -all {[][]+} [$object getName] _]
+    }
+  }
+  remove_fillers
+  orfs_write_db $::env(PCS_OUT)
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(PCS_SPEF)
+  exit
+}
+
+# the router runs afresh on every net, because an incremental route around the new cells left
+# M1 and M2 spacing markers that its iterations did not clear
+if {$step eq "route"} {
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  source $::env(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
+  global_route -congestion_report_file $::env(REPORTS_DIR)/eco_congestion.rpt
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_drc.rpt -droute_end_iter 64 -verbose 1
+  check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement
+  orfs_write_db $::env(PCS_OUT)
+  exit
+}
+
+# hold repair in one mode on the extracted parasitics; nets split by an earlier step have none
+read_spef $::env(PCS_SPEF)
+set_dont_use $::env(DONT_USE_CELLS)
+set ::clock_tree_built 1
+read_sdc $::env(PROJECT_DIR)/constraints/${level}_$step.sdc
+if {$step eq "shift"} {
+  # scan_en is freed so that registers behind the clock gates are timed too
+  unset_case_analysis [get_ports scan_en]
+  set_false_path -from [get_ports scan_en]
+}
+set_propagated_clock [all_clocks]
+proc slacks {} {
+  return [format "setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]
+}
+utl::info FLW 952 "$step before: [slacks]"
+
+set original {}
+foreach inst [$block getInsts] {
+  dict set original [$inst getName] 1
+}
+repair_timing -hold -hold_margin $::env(PCS_ECO_HOLD_MARGIN) -verbose
+utl::info FLW 953 "$step after: [slacks]"
+
+# only the new buffers move
+set added {}
+foreach inst [$block getInsts] {
+  if {[dict exists $original [$inst getName]]} {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+    }
+  } else {
+    lappend added $inst
+  }
+}
+detailed_placement
+foreach inst [$block getInsts] {
+  if {[dict exists $original [$inst getName]] && [$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement
+utl::info FLW 950 "$step ECO added [llength $added] cells."
+orfs_write_db $::env(PCS_OUT)
