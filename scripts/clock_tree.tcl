@@ -4,6 +4,7 @@ exec env SCRIPT_ARGS="$*" sta -no_init -no_splash -exit "$0"
 
 # usage: scripts/clock_tree.tcl [--level pcs_tile|pcs_lane] [--corner slow|fast] [--sdc SDC]
 #   [--tile-netlist V --tile-spef SPEF] [--lane-netlist V --lane-spef SPEF] [--estimate [--tile-db DB] [--lane-db DB]]
+# {corner} in a parasitics path stands for the kit corner, SS or FF, as in the signoff command's parasitics folder
 set name clock_tree
 set script [file normalize [info script]]
 source [file join [file dirname $script] flat_design.tcl]
@@ -15,8 +16,8 @@ set serdes_insertion_limit 350.0
 
 set options [parse_options {
   --level pcs_tile --corner "" --sdc ""
-  --tile-netlist build/pcs_tile/final.v --tile-spef build/pcs_tile/final.spef
-  --lane-netlist build/pcs_lane/final.v --lane-spef build/pcs_lane/final.spef
+  --tile-netlist build/pcs_tile/6_final.v --tile-spef build/pcs_tile/6_final.spef
+  --lane-netlist build/pcs_lane/6_final.v --lane-spef build/pcs_lane/6_final.spef
   --estimate 0 --tile-db build/pcs_tile/place.odb --lane-db build/pcs_lane/place.odb
   --lane-lib build/pcs_lane/pcs_lane_slow.lib --work build/scripts/clock_tree
 } {--estimate}]
@@ -46,7 +47,7 @@ if {[dict get $options --corner] eq ""} {
   foreach corner {slow fast} {
     set words [list --level $level --corner $corner --sdc [dict get $options --sdc]]
     foreach key $keys {
-      lappend words $key [dict get $options $key]
+      lappend words $key [corner_file [dict get $options $key] $corner]
     }
     if {[dict get $options --estimate]} {
       lappend words --estimate
@@ -72,6 +73,7 @@ if {[catch {
   if {$level eq "pcs_tile"} {
     load_flat $options $corner [dict get $options --sdc]
   } else {
+    suppress_msg 1212
     foreach library [corner_libraries $corner] {
       read_liberty $library
     }
@@ -80,7 +82,8 @@ if {[catch {
     set ::trees [expr {[llength [get_cells -quiet clkbuf_*]] ? "lane" : ""}]
     set ::clock_tree_built [expr {$::trees ne ""}]
     read_sdc [dict get $options --sdc]
-    read_spef [dict get $options --lane-spef]
+    read_spef [corner_file [dict get $options --lane-spef] $corner]
+    set ::parasitics_problem [annotation_problem [dict get $options --estimate]]
     if {$::clock_tree_built} {
       set_propagated_clock [all_clocks]
     }
@@ -118,17 +121,22 @@ if {[catch {
   # edge-triggered registers of a clock, by block, SRAM macros left out
   proc sinks {clock} {
     set blocks {}
+    set unreached {}
     foreach pin [all_registers -clock $clock -edge_triggered -clock_pins] {
       if {[string match fakeram* [[[$pin instance] cell] name]]} {
         continue
       }
       set time [arrival $pin $clock]
       if {$time eq ""} {
+        lappend unreached [get_full_name $pin]
         continue
       }
       set block [expr {$::level eq "pcs_lane" ? "lane" : "top"}]
       regexp {^(u_lane\d)/} [get_full_name $pin] -> block
       dict lappend blocks $block $time
+    }
+    if {[llength $unreached]} {
+      lappend ::problems "$clock has no arrival at [llength $unreached] register clock pins, such as [lindex $unreached 0]"
     }
     return $blocks
   }
@@ -139,6 +147,9 @@ if {[catch {
   }
 
   set problems {}
+  if {$::parasitics_problem ne ""} {
+    lappend problems $::parasitics_problem
+  }
   puts "$name: $level at the $corner corner, [dict get $options --sdc]"
   if {[dict get $options --estimate]} {
     puts "note: wires from placement estimates, not from extracted parasitics"

@@ -14,6 +14,7 @@ proc finish {verdict} {
 if {![info exists ::env(FLOW_HOME)]} {
   finish "FLOW_HOME is not set"
 }
+source [file join [file dirname [info script]] parasitics.tcl]
 
 proc parse_options {defaults flags} {
   set options $defaults
@@ -32,8 +33,18 @@ proc parse_options {defaults flags} {
   return $options
 }
 
+# kit corner names, which also name sign-off's parasitics files
+proc corner_code {corner} {
+  return [dict get {slow SS fast FF} $corner]
+}
+
+# a parasitics path may hold {corner}, which stands for the kit corner's name
+proc corner_file {file corner} {
+  return [string map [list "{corner}" [corner_code $corner]] $file]
+}
+
 proc corner_libraries {corner} {
-  set code [dict get {slow SS fast FF} $corner]
+  set code [corner_code $corner]
   set folder $::env(FLOW_HOME)/platforms/asap7/lib/NLDM
   set libraries {}
   foreach vt {L R SL} {
@@ -86,18 +97,21 @@ proc estimate {options levels} {
 
 proc require_files {options keys} {
   foreach key $keys {
-    set file [dict get $options $key]
-    if {$file ne "none" && ![file isfile $file]} {
-      if {[string match *spef $key]} {
-        finish "parasitics $file are missing (--estimate takes placement estimates instead)"
+    foreach corner {slow fast} {
+      set file [corner_file [dict get $options $key] $corner]
+      if {$file ne "none" && ![file isfile $file]} {
+        if {[string match *spef $key]} {
+          finish "parasitics $file are missing (--estimate takes placement estimates instead)"
+        }
+        finish "$file is missing"
       }
-      finish "$file is missing"
     }
   }
 }
 
 # one corner and one mode a session, so that no latency mixes corners
 proc load_flat {options corner sdc} {
+  suppress_msg 1212
   foreach library [corner_libraries $corner] {
     read_liberty $library
   }
@@ -124,10 +138,11 @@ proc load_flat {options corner sdc} {
     }
     current_instance
   }
-  read_spef [dict get $options --tile-spef]
+  read_spef [corner_file [dict get $options --tile-spef] $corner]
   for {set lane 0} {$lane < 8} {incr lane} {
-    read_spef -path u_lane$lane [dict get $options --lane-spef]
+    read_spef -path u_lane$lane [corner_file [dict get $options --lane-spef] $corner]
   }
+  set ::parasitics_problem [annotation_problem [dict get $options --estimate]]
   if {$::clock_tree_built} {
     set_propagated_clock [all_clocks]
   }

@@ -5,6 +5,7 @@ exec env SCRIPT_ARGS="$*" sta -no_init -no_splash -exit "$0"
 # usage: scripts/flat_timing.tcl [--modes func,shift | --mode func|shift --corner slow|fast]
 #   [--func-sdc SDC] [--shift-sdc SDC] [--lane-sdc SDC|none]
 #   [--tile-netlist V --tile-spef SPEF] [--lane-netlist V --lane-spef SPEF] [--estimate [--tile-db DB] [--lane-db DB]]
+# {corner} in a parasitics path stands for the kit corner, SS or FF, as in the signoff command's parasitics folder
 set name flat_timing
 set script [file normalize [info script]]
 source [file join [file dirname $script] flat_design.tcl]
@@ -12,8 +13,8 @@ source [file join [file dirname $script] flat_design.tcl]
 set options [parse_options {
   --mode "" --corner "" --modes func,shift --func-sdc constraints/pcs_tile_func.sdc --shift-sdc constraints/pcs_tile_shift.sdc
   --lane-sdc constraints/pcs_lane_crossings.sdc
-  --tile-netlist build/pcs_tile/final.v --tile-spef build/pcs_tile/final.spef
-  --lane-netlist build/pcs_lane/final.v --lane-spef build/pcs_lane/final.spef
+  --tile-netlist build/pcs_tile/6_final.v --tile-spef build/pcs_tile/6_final.spef
+  --lane-netlist build/pcs_lane/6_final.v --lane-spef build/pcs_lane/6_final.spef
   --estimate 0 --tile-db build/pcs_tile/place.odb --lane-db build/pcs_lane/place.odb
   --lane-lib build/pcs_lane/pcs_lane_slow.lib --work build/scripts/flat_timing
 } {--estimate}]
@@ -36,7 +37,10 @@ if {[dict get $options --mode] eq "" && [dict get $options --corner] eq ""} {
     foreach corner {slow fast} {
       set words [list --mode $mode --corner $corner]
       foreach key $keys {
-        lappend words $key [dict get $options $key]
+        lappend words $key [corner_file [dict get $options $key] $corner]
+      }
+      if {[dict get $options --estimate]} {
+        lappend words --estimate
       }
       catch {exec env SCRIPT_ARGS=$words sta -no_init -no_splash -exit $script 2>@1} output
       set file [dict get $options --work]/${mode}_$corner.log
@@ -55,9 +59,13 @@ if {[dict get $options --mode] eq "" && [dict get $options --corner] eq ""} {
           lappend failures [format "%s %s: setup %.1f ps, hold %.1f ps" $mode $corner $setup_wns $hold_wns]
         }
       } else {
-        set reason "no result"
-        regexp -line {^FAIL [a-z_]+: (.*)$} $output -> reason
         lappend rows [list $mode $corner - - - - - -]
+      }
+
+      # the session's own verdict covers its parasitics and every step after the slack
+      if {![regexp -line {^PASS } $output]} {
+        set reason "no verdict"
+        regexp -line {^FAIL [a-z_]+: (.*)$} $output -> reason
         lappend failures "$mode $corner: $reason, see $file"
       }
     }
@@ -100,6 +108,9 @@ if {[catch {
   set figures {}
   foreach side {max min} {
     set worst [expr {[sta::worst_slack_cmd $side] * 1e12}]
+    if {abs($worst) > 1e6} {
+      error "no [dict get {max setup min hold} $side] check is timed"
+    }
     set total [expr {[sta::total_negative_slack_cmd $side] * 1e12}]
     lappend figures [format %.1f $worst] [format %.1f $total] [sta::endpoint_violation_count $side]
   }
@@ -112,4 +123,4 @@ if {[catch {
   finish "cannot time the flat tile: $message"
 }
 
-finish ""
+finish $::parasitics_problem

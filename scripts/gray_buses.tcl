@@ -17,7 +17,7 @@ proc finish {verdict} {
   exit 1
 }
 
-set options {--level pcs_lane --db build/pcs_lane/final.odb --spef build/pcs_lane/final.spef --estimate 0 --sdc constraints/pcs_lane_func.sdc}
+set options {--level pcs_lane --db build/pcs_lane/6_final.odb --spef build/pcs_lane/6_final.spef --estimate 0 --sdc constraints/pcs_lane_func.sdc}
 set words [expr {[info exists ::env(SCRIPT_ARGS)] ? $::env(SCRIPT_ARGS) : {}}]
 while {[llength $words]} {
   set words [lassign $words key]
@@ -55,6 +55,7 @@ foreach vt {L R SL} {
   }
 }
 
+suppress_message STA 1212
 if {[catch {
   read_db [dict get $options --db]
   foreach library $libraries {
@@ -86,6 +87,13 @@ if {[catch {
 suppress_message STA 1010
 set rows {}
 set problems {}
+if {![dict get $options --estimate]} {
+  source [file join [file dirname [file normalize [info script]]] parasitics.tcl]
+  set annotation [annotation_problem 0]
+  if {$annotation ne ""} {
+    lappend problems $annotation
+  }
+}
 if {[catch {
   foreach buffer {rx tx} {
     foreach pointer {write read} {

@@ -392,7 +392,7 @@ def macro_directions(lef_paths):
     directions = {}
     for path in lef_paths:
         if not os.path.exists(path):
-            continue
+            raise Miss(f"LEF {path} is missing")
         text = Path(path).read_text()
         for macro, body in re.findall(r"^MACRO\s+(\S+)\s(.*?)^END\s+\1\s", text, flags=re.S | re.M):
             for pin, direction in re.findall(r"PIN\s+(\S+)\s.*?DIRECTION\s+(\w+)", body, flags=re.S):
@@ -780,7 +780,7 @@ def main():
     flow_home = os.environ.get("FLOW_HOME")
     if not flow_home:
         fail("FLOW_HOME is not set")
-    netlist = args.netlist or f"build/{args.level}/final.v"
+    netlist = args.netlist or f"build/{args.level}/6_final.v"
     source = netlist
     if not os.path.isfile(netlist):
         fail(f"netlist {netlist} is missing")
@@ -897,7 +897,7 @@ def main():
     compile_run = subprocess.run(["iverilog", "-g2005", "-o", "scan_sim", "scan_tb.v", "scan_dut.v", "cells.v"],
                                  cwd=work, capture_output=True, text=True)
     if compile_run.returncode != 0:
-        fail("iverilog could not compile the chains: " + compile_run.stderr.strip().splitlines()[-1])
+        fail("iverilog could not compile the chains: " + (compile_run.stderr.strip().splitlines() or ["no message"])[-1])
     try:
         sim = subprocess.run(["vvp", "-n", "scan_sim"], cwd=work, capture_output=True, text=True, timeout=1800)
     except subprocess.TimeoutExpired:
@@ -958,4 +958,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except FileNotFoundError as error:
+        fail(f"cannot run, {error.filename} is missing")

@@ -35,7 +35,7 @@ def netlist_text(path):
 
 def main():
     parser = argparse.ArgumentParser(description="SLVT share of a level's standard cells")
-    parser.add_argument("design", nargs="?", default="build/pcs_lane/final.odb",
+    parser.add_argument("design", nargs="?", default="build/pcs_lane/6_final.odb",
                         help="an OpenROAD database (.odb) or a structural netlist")
     args = parser.parse_args()
     if not os.path.isfile(args.design):
@@ -73,4 +73,7 @@ def main():
 
 
 if __name__ == "__main__":
-    main()
+    try:
+        main()
+    except FileNotFoundError as error:
+        fail(f"cannot run, {error.filename} is missing")

@@ -42,7 +42,7 @@ switch $level {
 }
 set db [dict get $options --db]
 if {$db eq ""} {
-  set db build/$level/final.odb
+  set db build/$level/6_final.odb
 }
 set floorplan_db [dict get $options --floorplan]
 foreach file [list $db $floorplan_db] {
