@@ -48,8 +48,29 @@ export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/pre_resize.tcl
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
-# clock tree: port budgets follow the built tree
+# clock tree
+# trunks to the lanes and to the top's clock muxes are placed by script, and the tree builder works only below the muxes
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_SL
+export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/trunk_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/post_cts.tcl
-export PCS_SDC = $(SDC_FILE)
+export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/trunk_post_cts.tcl
+export PCS_SDC = $(PROJECT_DIR)/constraints/pcs_tile_flow.sdc
 export HOLD_SLACK_MARGIN = 10
+
+# global route
+# the global-route tree report sees only the top's own registers, so it gives no verdict
+export PCS_TREE_LIMITS = core_clk - - cfg_clk - -
+export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# detailed route
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# eco
+# hold margin of the repair on the routed database, in ps
+export PCS_ECO_HOLD_MARGIN = 5
+
+# final: the lane's routed layout goes into the tile's; the SRAM model has no layout
+export ADDITIONAL_GDS = $(LANE_DIR)/6_final.gds
+export GDS_ALLOW_EMPTY = fakeram_32x46

@@ -52,6 +52,12 @@ config_section() {
     {blank = ($0 == "")}' "$config"
 }
 
+# tree reports: the tile's counts each lane's own insertion from its view
+report_script=flow/scripts/stage_report.tcl
+if [ "$level" = pcs_tile ]; then
+  report_script=flow/scripts/trunk_report.tcl
+fi
+
 # the flow's own constraints, read from the clock tree on, stay out of the earlier stages' inputs
 mode_sdc=$(ls constraints/${level}_*.sdc | grep -v _flow.sdc)
 
@@ -195,7 +201,7 @@ case $stage in
     cp "$results/4_cts.sdc" "$build/cts.sdc"
     for sdc in constraints/${level}_func.sdc constraints/${level}_shift.sdc; do
       PCS_DB=$PWD/$build/cts.odb PCS_MODE_SDC=$PWD/$sdc PCS_REPORT=$PWD/$build/cts.rpt "${orfs[@]}" \
-        RUN_SCRIPT=$PWD/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=4_2_report_$(basename $sdc .sdc) run
+        RUN_SCRIPT=$PWD/$report_script RUN_LOG_NAME_STEM=4_2_report_$(basename $sdc .sdc) run
     done
     ;;
   grt)
@@ -215,7 +221,7 @@ case $stage in
       exit 1
     fi
     PCS_DB=$PWD/$build/grt.odb PCS_MODE_SDC=$PWD/constraints/${level}_shift.sdc PCS_REPORT=$PWD/$build/grt.rpt "${orfs[@]}" \
-      RUN_SCRIPT=$PWD/flow/scripts/stage_report.tcl RUN_LOG_NAME_STEM=5_1_report_shift run
+      RUN_SCRIPT=$PWD/$report_script RUN_LOG_NAME_STEM=5_1_report_shift run
     ;;
   route)
     cp "$build/grt.odb" "$results/5_1_grt.odb"
