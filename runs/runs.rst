@@ -13,13 +13,18 @@ run                                    level       stage reached    WNS (ps)  TN
 `First placement of both levels`_      pcs_lane    placement        0 (+96)   0       -21.6       n/a    not routed    3,939
 `First placement of both levels`_      pcs_tile    placement        0 (+19)   0       +4.3        n/a    not routed    8,101
 `Lane clock tree and global route`_    pcs_lane    global route     0 (+16)   0       +9.0        0      not routed    n/a
+`Lane to GDS and sign-off`_            pcs_lane    GDS, ECO         0 (+40)   0       +2.2        0      0             3,927
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
-levels`_, `Bench and mutants`_ and `Lane clock tree and global route`_. The
-global-route row has propagated clocks and global-route parasitics.
+levels`_, `Bench and mutants`_, `Lane clock tree and global route`_, `Coverage`_
+and `Lane to GDS and sign-off`_. The global-route row has propagated clocks
+and global-route parasitics, and the GDS row is the sign-off command's own
+figures (extracted parasitics, worst of every mode and corner).
 
 .. _First synthesis: first_synthesis.rst
 .. _First placement of both levels: first_placement.rst
 .. _Bench and mutants: bench_and_mutants.rst
 .. _Lane clock tree and global route: lane_clock_tree.rst
+.. _Coverage: coverage.rst
+.. _Lane to GDS and sign-off: lane_full_pass.rst

@@ -1,0 +1,19 @@
+name,figure,value
+pcs_lane,bench_rx_latency_cycles,22
+pcs_lane,bench_rx_packets_per_kcycle,1198.3
+pcs_lane,bench_serdes_to_port_max_ns,26.336
+pcs_lane,bench_serdes_to_port_min_ns,25.334
+pcs_lane,bench_tx_dwords_per_kcycle,4800
+pcs_lane,cell_area_um2,3927.11
+pcs_lane,core_area_um2,6592.49
+pcs_lane,die_area_um2,6950.41
+pcs_lane,excepted_endpoints,1020
+pcs_lane,exceptions,16
+pcs_lane,hold_slack_ns,0.002231
+pcs_lane,max_delays_ns,0.7
+pcs_lane,period_ns,1
+pcs_lane,power_mw,12.1707
+pcs_lane,setup_slack_ns,0.040176
+pcs_lane,synth_cells,25037
+pcs_lane,timed_endpoints,18816
+pcs_lane,wire_length_um,120123
