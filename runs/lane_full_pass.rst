@@ -83,12 +83,12 @@ run's figures. ``signoff run signoff/pcs_lane.toml --record`` on the same
 layout then wrote that file (it is the tool's output, committed as written)
 and ended::
 
-  PASS  slack        39 of 39 items passed, 95 s
-  PASS  gatesim      24 of 24 items passed, 486 s
-  PASS  drc          3 of 3 items passed, 534 s
-  PASS  mutants      2 of 2 items passed, 540 s
-  PASS  power        5 of 5 items passed, 629 s
-  PASS  ir           2 of 2 items passed, 680 s
+  PASS  slack        39 of 39 items passed, 93 s
+  PASS  gatesim      24 of 24 items passed, 488 s
+  PASS  drc          3 of 3 items passed, 502 s
+  PASS  power        5 of 5 items passed, 510 s
+  PASS  mutants      2 of 2 items passed, 544 s
+  PASS  ir           2 of 2 items passed, 555 s
   SIGNOFF PASS pcs_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
 Not judged by the tool and not covered here: flat timing with the tile, which
