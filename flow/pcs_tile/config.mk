@@ -61,7 +61,10 @@ export HOLD_SLACK_MARGIN = 10
 # the global-route tree report sees only the top's own registers, so it gives no verdict
 export PCS_TREE_LIMITS = core_clk - - cfg_clk - -
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
-export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_route.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_repair.tcl
+# hold buffers that one repair may add, in percent of the instances
+export PCS_HOLD_BUFFER_PERCENT = 1.5
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route

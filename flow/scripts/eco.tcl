@@ -65,7 +65,11 @@ set original {}
 foreach inst [$block getInsts] {
   dict set original [$inst getName] 1
 }
-repair_timing -hold -hold_margin $::env(PCS_ECO_HOLD_MARGIN) -verbose
+# a hold miss squeezed by setup on the same endpoint makes the repair add a buffer a pass without
+# gaining, so it gets a buffer budget, and running out of it is reported and not fatal
+if {[catch {repair_timing -hold -hold_margin $::env(PCS_ECO_HOLD_MARGIN) -max_buffer_percent $::env(PCS_HOLD_BUFFER_PERCENT) -verbose} message]} {
+  utl::warn FLW 961 "Hold repair stopped: $message"
+}
 utl::info FLW 953 "$step after: [slacks]"
 
 # only the new buffers move

@@ -98,6 +98,9 @@ case $stage in
     section="global route"
     inputs=($build/cts.odb $build/cts.sdc constraints/${level}_*.sdc flow/scripts/pre_global_route.tcl
       flow/scripts/post_global_route.tcl flow/scripts/stage_report.tcl flow/scripts/tree_report.tcl)
+    if [ "$level" = pcs_tile ]; then
+      inputs+=(flow/scripts/grt_repair.tcl flow/scripts/trunk_*.tcl)
+    fi
     ;;
   route)
     section="detailed route"

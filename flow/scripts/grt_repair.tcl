@@ -1,0 +1,20 @@
+# repair on global-route parasitics in place of the stock pass, with the same order of steps: at
+# the tile, hold repair of one decoder input between two skewed leaves added a buffer a pass for
+# over 800 passes without gaining, and an iteration limit does not bound hold repair, so it gets a
+# buffer budget, and running out of it is reported and not fatal
+estimate_parasitics -global_routing
+repair_design_helper
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_design.rpt
+
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(PCS_HOLD_BUFFER_PERCENT) -verbose} message]} {
+  utl::warn FLW 960 "Hold repair stopped: $message"
+}
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+source $::env(PROJECT_DIR)/flow/scripts/post_global_route.tcl
