@@ -60,7 +60,7 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # eco
 # hold margin of the repair on the routed database, in ps, and the hold buffers it may add, in percent of the instances
 export PCS_ECO_HOLD_MARGIN = 5
-export PCS_HOLD_BUFFER_PERCENT = 1.5
+export PCS_ECO_BUFFER_PERCENT = 1.5
 
 # abstract
 # a view a corner, the typical one for sign-off

@@ -71,8 +71,10 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # eco
-# hold margin of the repair on the routed database, in ps
+# no hold buffers after routing yet: an added cell sends the whole tile back through detailed
+# routing, so hold misses on extracted parasitics stand as open items for now
 export PCS_ECO_HOLD_MARGIN = 5
+export PCS_ECO_BUFFER_PERCENT = 0
 
 # final: the lane's routed layout goes into the tile's; the SRAM model has no layout
 export ADDITIONAL_GDS = $(LANE_DIR)/6_final.gds

@@ -67,7 +67,9 @@ foreach inst [$block getInsts] {
 }
 # a hold miss squeezed by setup on the same endpoint makes the repair add a buffer a pass without
 # gaining, so it gets a buffer budget, and running out of it is reported and not fatal
-if {[catch {repair_timing -hold -hold_margin $::env(PCS_ECO_HOLD_MARGIN) -max_buffer_percent $::env(PCS_HOLD_BUFFER_PERCENT) -verbose} message]} {
+if {$::env(PCS_ECO_BUFFER_PERCENT) == 0} {
+  utl::info FLW 962 "$step: hold repair is off."
+} elseif {[catch {repair_timing -hold -hold_margin $::env(PCS_ECO_HOLD_MARGIN) -max_buffer_percent $::env(PCS_ECO_BUFFER_PERCENT) -verbose} message]} {
   utl::warn FLW 961 "Hold repair stopped: $message"
 }
 utl::info FLW 953 "$step after: [slacks]"
