@@ -170,6 +170,9 @@ ports                               clock      delay   min   max    measured fro
 ``s_axi_*`` outputs                 cfg_clk    output  0     1,000  port register mean
 ``sd_rx_data<i>``                   rx_clk<i>  input   60    470    macro pin
 ``sd_tx_data<i>``                   tx_clk<i>  output  -60   470    macro pin
+``scan_in``, ``scan_out`` 0 to 31   chain's    both    0     250    port register mean
+``scan_in``, ``scan_out`` 32, 33    core_clk   both    0     500    port register mean
+``scan_in``, ``scan_out`` 34        cfg_clk    both    0     1,000  port register mean
 ==================================  =========  ======  ====  =====  ==================
 
 Delays are in picoseconds. An input delay gives the time after the clock edge
@@ -184,7 +187,10 @@ it.
 Signoff assumes that every input is driven by a ``BUFx2_ASAP7_75t_L`` and that
 every output drives 5 fF. A weaker driver or a heavier load must be timed at
 chip level. The reset inputs have no port budget, because they are
-asynchronous. The scan pins have none yet.
+asynchronous. The scan rows hold in functional mode, where the tester keeps
+the scan pins still. The lanes' chains get 250 ps, because the chains of the
+east lanes cross the die to the west-end scan pins. In shift mode every port
+has 3,000 ps against scan_clk.
 
 Power
 -----

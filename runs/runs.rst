@@ -14,12 +14,13 @@ run                                    level       stage reached    WNS (ps)  TN
 `First placement of both levels`_      pcs_tile    placement        0 (+19)   0       +4.3        n/a    not routed    8,101
 `Lane clock tree and global route`_    pcs_lane    global route     0 (+16)   0       +9.0        0      not routed    n/a
 `Lane to GDS and sign-off`_            pcs_lane    GDS, ECO         0 (+40)   0       +2.2        0      0             3,927
+`Tile clock trees`_                    pcs_tile    global route     -2.5      -2.5    -4.7        0      stopped       n/a
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
-levels`_, `Bench and mutants`_, `Lane clock tree and global route`_, `Coverage`_
-and `Lane to GDS and sign-off`_. The global-route row has propagated clocks
-and global-route parasitics, and the GDS row is the sign-off command's own
+levels`_, `Bench and mutants`_, `Lane clock tree and global route`_, `Coverage`_,
+`Lane to GDS and sign-off`_ and `Tile clock trees`_. The global-route rows
+have propagated clocks and global-route parasitics, and the GDS row is the sign-off command's own
 figures (extracted parasitics, worst of every mode and corner).
 
 .. _First synthesis: first_synthesis.rst
@@ -28,3 +29,4 @@ figures (extracted parasitics, worst of every mode and corner).
 .. _Lane clock tree and global route: lane_clock_tree.rst
 .. _Coverage: coverage.rst
 .. _Lane to GDS and sign-off: lane_full_pass.rst
+.. _Tile clock trees: tile_clock_tree.rst

@@ -18,6 +18,28 @@ proc fix {inst x y orient} {
   $inst setPlacementStatus FIRM
 }
 
+# an SRAM's 24 nm M4 pins must be centred on the M4 tracks, or the router finds no way into some of them,
+# so it moves to the nearest row that puts them there
+proc on_track {inst} {
+  set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer M4]]
+  lassign [$grid getGridPatternY 0] origin count step
+  set row [ord::microns_to_dbu 0.27]
+  set pin [[$inst findITerm clk] getBBox]
+  lassign [$inst getLocation] x y
+  set offset [expr {([$pin yMin] + [$pin yMax]) / 2 - $y}]
+  for {set rows 0} {$rows < 8} {incr rows} {
+    foreach candidate [list [expr {$y + $rows * $row}] [expr {$y - $rows * $row}]] {
+      if {($candidate + $offset - $origin) % $step == 0} {
+        $inst setPlacementStatus PLACED
+        $inst setLocation $x $candidate
+        $inst setPlacementStatus FIRM
+        return
+      }
+    }
+  }
+  utl::error FLW 947 "[$inst getName] has no row within eight that puts its pins on the M4 tracks."
+}
+
 # lanes in order along the south edge
 dict for {index place} [dict get $plan lanes] {
   set lane [$block findInst u_lane$index]
@@ -35,6 +57,7 @@ dict for {bank row} [dict get $plan srams] {
       utl::error FLW 942 "u_bank$bank.u_sram$index.u_macro is missing."
     }
     fix $sram {*}$place
+    on_track $sram
   }
 }
 
