@@ -10,16 +10,17 @@ Outline
 -------
 
 ===================  ==================================================
-item                 first placement
+item                 tile at global route
 ===================  ==================================================
-macro                621.7 by 172.9 um (3.6:1)
+macro                621.7 by 173.7 um (3.6:1), 107,975 um2
 lane partition       69.9 by 99.4 um, lane 0 at the west end, 8 um channels
-top strip            65.9 um high, across the whole width
+top strip            66.7 um high, across the whole width
 routing layers       M1 to M7 in the macro, M1 to M6 inside a lane
 ===================  ==================================================
 
-These sizes come from the first placement of both levels (run record First
-placement of both levels). They can still move with the clock tree and routing.
+These sizes come from the tile's global-route database (run record Tile clock
+trees, global route and a first detailed route). The strip follows the top's
+cell count, so it can still move.
 M8 and above are not used inside the macro.
 
 Pins

@@ -50,6 +50,7 @@ Later commits capped the ECO's hold repair, which the lane's run predates.
 | lane DRC, LVS, routing | clean | 0 router markers, DRC clean, LVS by tracing | Lane to GDS and sign-off |
 | Gray buses | 700 ps a bit, 150 ps spread | worst bit 153.3 ps, spread 20.3 ps | Lane to GDS and sign-off |
 | SLVT share | at most 35% of instances | lane 19.1%, tile 5.7% (placed) | Lane to GDS and sign-off |
+| tile die | near 4:1, lanes along the south edge | 621.7 x 173.7 um (3.6:1), 107,975 um2 | Tile clock trees |
 | tile clock tree, core_clk over nine blocks | 100 ps skew, 600 ps insertion | 50.4 ps, 438.0 ps at SS (placement parasitics) | Tile clock trees |
 | cfg_clk against core_clk at the top | balanced | -2.5 ps at SS, -11.8 ps at FF | Tile clock trees |
 | tile timing at global route | not negative | setup -2.5 ps, hold -4.7 ps (one endpoint), overflow 0 | Tile clock trees |
