@@ -84,10 +84,10 @@ SRAM trial
 ----------
 
 The trial moved the twelve SRAMs of the global-route database up by 36 nm,
-ran the global route again and started a detailed route at eight threads. It
-passed the point where the first run had stopped with no DRT-0255 (40% of the
-first iteration, 4,729 violations still to clear, against six unroutable nets
-at 10% before). Its end is not part of this record. ``flow/scripts/tile_macros.tcl``
+ran the global route again and ran one iteration of detailed routing at eight
+threads. The whole iteration completed with no DRT-0255 and no pin without a
+path, against six unroutable nets at 10% before, and left 16,391 violations
+for later iterations, which the trial did not run. ``flow/scripts/tile_macros.tcl``
 now moves each SRAM to the nearest row that puts its pins on the M4 tracks
 (0.54 um down at the present plan); the tile has not been rebuilt with it.
 
