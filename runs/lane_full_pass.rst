@@ -91,5 +91,25 @@ and ended::
   PASS  ir           2 of 2 items passed, 555 s
   SIGNOFF PASS pcs_lane: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
 
-Not judged by the tool and not covered here: flat timing with the tile, which
-the project's own scripts run once the tile is routed.
+Project checks
+--------------
+
+The project's own checks ran on the same final results (``make
+scripts-scan-shift-lane scripts-gray-buses-lane scripts-slvt-share-lane
+scripts-utilization-lane``, scripts of commit ``1b23b79``), and all passed::
+
+  chain  domain    flops lockups buffers parity  result
+      0  core_clk   1387       1     111    inv  shifts
+      1  core_clk   1386       0     127   true  shifts
+      2  rx_clk     1436       1     157   true  shifts
+      3  tx_clk      355       1      14    inv  shifts
+  0     rx_elastic_buffer write_gray        4      147.1        6.3  ok
+  0     rx_elastic_buffer read_gray         4      114.9       14.8  ok
+  0     tx_elastic_buffer write_gray        3      107.3       10.2  ok
+  0     tx_elastic_buffer read_gray         3      153.3       20.3  ok
+  SLVT          4747   19.1%
+  utilization, 6_final.odb                   59.6%
+  nets above M6                              0                  0            ok
+
+Not covered here: flat timing with the tile and the clock skew across the nine
+blocks, which need the routed tile.
