@@ -25,6 +25,9 @@ route: grt
 	$(stage) route
 
 eco: route
+ifeq ($(LEVEL),pcs_tile)
+	$(MAKE) -f flow/Makefile LEVEL=pcs_lane views
+endif
 	$(stage) eco
 
 final: eco

@@ -767,6 +767,25 @@ def state_pin(design, element, chain):
     return "Q" if kind == "latch" else "QN"
 
 
+def write_description(path, level, source, chains, lengths):
+    """Chain order for test: ports, shift clock, length and, for each element from scan-in on, its cell kind
+    and whether its scan output carries the scan-in bit inverted."""
+    lines = [f"# scan chains of {level}, traced from {source} by scripts/scan_shift.py (generated file)",
+             "# chain N: scan_in[N] to scan_out[N], shifted by scan_clk with scan_en = 1 and scan_mode = 1",
+             "# element lines: position from scan_in, instance, kind, inversion from scan_in to its scan output"]
+    for chain in chains:
+        parity = "inverted" if chain.inversions % 2 else "true"
+        lines.append(f"chain {chain.number} scan_in[{chain.number}] scan_out[{chain.number}] domain {chain.domain} "
+                     f"length {lengths[chain.number]} lockups {chain.lockups} output {parity}")
+        kinds = {instance: kind for instance, kind, _inverts in chain.steps}
+        for index, element in enumerate(chain.elements):
+            kind = {"scan_flop": "flop", "latch": "lockup", "macro": "lane"}[kinds[element]]
+            _depth, inversion = chain.expected[index]
+            lines.append(f"  {index} {element} {kind} {'inverted' if inversion else 'true'}")
+    path.parent.mkdir(parents=True, exist_ok=True)
+    path.write_text("\n".join(lines) + "\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description="scan shift simulation of a level's netlist")
     parser.add_argument("--level", required=True, choices=["pcs_lane", "pcs_tile"])
@@ -774,6 +793,7 @@ def main():
     parser.add_argument("--stitch-log", help="log of the stitching step, whose chain lengths must match")
     parser.add_argument("--order", help="chain order file written by an earlier run, which must match")
     parser.add_argument("--work", help="scratch folder")
+    parser.add_argument("--describe", help="chain-order file for test, written only when every chain shifts")
     parser.add_argument("--lane-lef", default="build/pcs_lane/pcs_lane.lef")
     args = parser.parse_args()
 
@@ -954,6 +974,9 @@ def main():
         for problem in problems:
             print(f"error: {problem}")
         fail(problems[0])
+    if args.describe:
+        write_description(Path(args.describe), args.level, source, chains, lengths)
+        print(f"chain order written to {args.describe}")
     print(f"PASS {NAME}")
 
 

@@ -51,18 +51,19 @@ endef
 scripts-signoff:
 	$(call run_checks,$(SCRIPT_CHECKS),build/scripts/checks)
 
-# the chains as stitched at placement are the order that the final netlist must keep
+# the chains as stitched at placement are the order that the final netlist must keep; the chain-order
+# file for test (build/LEVEL/scan_chains.txt) is written from the final netlist once every chain shifts
 scripts-scan-shift-lane:
 	scripts/scan_shift.py --level pcs_lane --netlist $(LANE_PLACE_DB) --stitch-log $(LANE_STITCH_LOG) \
 	  --work build/scripts/scan_shift/pcs_lane_place
 	scripts/scan_shift.py --level pcs_lane --netlist $(LANE_FINAL_V) --stitch-log $(LANE_STITCH_LOG) \
-	  --order build/scripts/scan_shift/pcs_lane_place/chains.txt
+	  --order build/scripts/scan_shift/pcs_lane_place/chains.txt --describe build/pcs_lane/scan_chains.txt
 
 scripts-scan-shift-tile:
 	scripts/scan_shift.py --level pcs_tile --netlist $(TILE_PLACE_DB) --stitch-log $(TILE_STITCH_LOG) \
 	  --work build/scripts/scan_shift/pcs_tile_place
 	scripts/scan_shift.py --level pcs_tile --netlist $(TILE_FINAL_V) --stitch-log $(TILE_STITCH_LOG) \
-	  --order build/scripts/scan_shift/pcs_tile_place/chains.txt
+	  --order build/scripts/scan_shift/pcs_tile_place/chains.txt --describe build/pcs_tile/scan_chains.txt
 
 scripts-reset-sim:
 	scripts/reset_sim.py

@@ -1,5 +1,7 @@
 include = "signoff/pcs_tile.limits.toml"
 design = "designs/pcs_tile.json"
+# the top holds about 217,000 placed instances, fillers included, so every tool gets three times its time-out
+patience = 3
 
 [files]
 synth = "build/pcs_tile/synth.v"

@@ -71,10 +71,17 @@ export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 
 # eco
-# no hold buffers after routing yet: an added cell sends the whole tile back through detailed
-# routing, so hold misses on extracted parasitics stand as open items for now
+# the ECO and the final reports time the lanes by the routed lane's views (stage.sh sets PCS_LANE_VIEWS):
+# their clock-to-output is 25 to 48 ps shorter than the tree-stage views that the tile's trees were
+# balanced to, which takes about 25 ps of hold from the paths out of the lanes at FF
+ifeq ($(PCS_LANE_VIEWS),1)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_DIR)/views/pcs_lane_slow.lib $(SRAM_LIB)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_DIR)/views/pcs_lane_fast.lib $(SRAM_LIB)
+export ADDITIONAL_LIBS = $(LANE_DIR)/views/pcs_lane_slow.lib $(SRAM_LIB)
+endif
+# hold buffers on extracted parasitics; any added cell sends the whole tile through detailed routing again
 export PCS_ECO_HOLD_MARGIN = 5
-export PCS_ECO_BUFFER_PERCENT = 0
+export PCS_ECO_BUFFER_PERCENT = 1
 
 # final: the lane's routed layout goes into the tile's; the SRAM model has no layout
 export ADDITIONAL_GDS = $(LANE_DIR)/6_final.gds

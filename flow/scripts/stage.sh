@@ -111,12 +111,23 @@ case $stage in
     section=eco
     inputs=($build/route.odb $build/route.sdc $mode_sdc flow/scripts/eco.tcl flow/scripts/pre_global_route.tcl)
     orfs+=(NUM_CORES=8)
+    if [ "$level" = pcs_tile ]; then
+      # from the ECO on, the tile times the lanes by the routed lane's views, whose clock-to-output is
+      # 25 to 48 ps shorter than that of the views from the lane's tree stage
+      orfs+=(PCS_LANE_VIEWS=1)
+      inputs+=(build/pcs_lane/views/pcs_lane_slow.lib build/pcs_lane/views/pcs_lane_fast.lib)
+    fi
     ;;
   final)
+    # the config through its final section where it has one, else through the ECO's
     section=eco
+    if grep -qx '# final' "$config"; then
+      section=final
+    fi
     inputs=($build/eco.odb $build/eco.sdc)
     if [ "$level" = pcs_tile ]; then
-      inputs+=(build/pcs_lane/6_final.gds)
+      orfs+=(PCS_LANE_VIEWS=1)
+      inputs+=(build/pcs_lane/6_final.gds build/pcs_lane/views/pcs_lane_slow.lib build/pcs_lane/views/pcs_lane_fast.lib)
     fi
     ;;
   abstract)
