@@ -10,17 +10,17 @@ Outline
 -------
 
 ===================  ==================================================
-item                 tile at global route
+item                 routed tile
 ===================  ==================================================
-macro                621.7 by 173.7 um (3.6:1), 107,975 um2
-lane partition       69.9 by 99.4 um, lane 0 at the west end, 8 um channels
-top strip            66.7 um high, across the whole width
+macro                621.672 by 173.415 um (3.6:1), 107,810 um2
+lane partition       69.899 by 99.435 um, lane 0 at the west end, 8 um channels
+top strip            66.2 um high, across the whole width
 routing layers       M1 to M7 in the macro, M1 to M6 inside a lane
 ===================  ==================================================
 
-These sizes come from the tile's global-route database (run record Tile clock
-trees, global route and a first detailed route). The strip follows the top's
-cell count, so it can still move.
+These sizes come from the routed tile and its whole sign-off run (run record
+Tile to GDS and sign-off). The strip follows the top's cell count, so it can
+still move if the top changes.
 M8 and above are not used inside the macro.
 
 Pins
@@ -202,8 +202,10 @@ feed points are where these cross the M7 straps. The IR-drop limit of 3%
 counts from the feed points and is shared as 2% for the macro grid and 1%
 inside a lane.
 
-Each of the twelve SRAMs (four banks of three) is taken as 0.5 mW. The logic
-has no power estimate yet. The decoder's clock is gated while it is idle.
+Each of the twelve SRAMs (four banks of three) is taken as 0.5 mW. The tile's
+sign-off run puts the macro at 165.99 mW, with each lane at the 12.17 mW of its
+own run (run record Tile to GDS and sign-off); glitch power is left out. The
+decoder's clock is gated while it is idle.
 
 Scan
 ----
@@ -229,7 +231,12 @@ while ``scan_mode`` is 1. A lockup latch stands wherever a chain passes from
 one clock tree to another inside the macro.
 
 The signoff modes are functional and shift only, and capture with scan_clk is
-not timed. Chain lengths will be known after the first synthesis.
+not timed. Chain lengths in the routed macro: in each lane 1,387 and 1,386
+flops (core), 1,436 (rx) and 355 (tx); in the top 4,698 and 4,698 (core) and
+72 (cfg). The chains of a lane reach the top's scan pins through no flop of
+the top. The flow writes each level's chain order, with every element's
+inversion from its scan input, to ``build/LEVEL/scan_chains.txt``; the top's
+file shows each lane as one element, and the lane's file gives its inside.
 
 Hand-off views
 --------------
@@ -250,13 +257,16 @@ SDC          constraints per mode (func and shift)
 Status
 ------
 
-The outline above is from the first placement. The other figures in this
-document are from the plan and not yet from a run: no view has been built, and
-clock insertion, IR drop and power are not yet measured. Every reset input must
-be held for at least 16 ns, and the SerDes-to-port receive delay is 25.3 to
-26.4 ns (both in Diadem-PCS specification). The following are still open:
+Both levels are routed, and the views above are built from the routed
+results. The lane's whole sign-off run passes. The tile's whole run does not
+pass yet: shift hold at four input-port endpoints (-7.8 ps), data slew on 108
+pins, clock slew on 92 clock pins and a core_clk port skew 0.95 ps over its
+limit stand open (run record Tile to GDS and sign-off). The tile's power is
+165.99 mW with each lane at 12.17 mW, and its static IR drop is 1.89% on VDD,
+with the supply taken at the macro's M7 pins. Every reset input must be held
+for at least 16 ns, and the SerDes-to-port receive delay is 25.3 to 26.4 ns
+(both in Diadem-PCS specification). Still open for integration:
 
 * the cfg_clk insertion and the tolerance on its alignment with core_clk at
   the pins
-* a power estimate for the logic
-* scan chain lengths after balancing
+* the sign-off misses above

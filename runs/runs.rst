@@ -15,13 +15,15 @@ run                                    level       stage reached    WNS (ps)  TN
 `Lane clock tree and global route`_    pcs_lane    global route     0 (+16)   0       +9.0        0      not routed    n/a
 `Lane to GDS and sign-off`_            pcs_lane    GDS, ECO         0 (+40)   0       +2.2        0      0             3,927
 `Tile clock trees`_                    pcs_tile    global route     -2.5      -2.5    -4.7        0      stopped       n/a
+`Tile to GDS and sign-off`_            pcs_tile    GDS, ECO         0 (+12)   0       -7.8        0      0             7,876
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
 levels`_, `Bench and mutants`_, `Lane clock tree and global route`_, `Coverage`_,
-`Lane to GDS and sign-off`_ and `Tile clock trees`_. The global-route rows
-have propagated clocks and global-route parasitics, and the GDS row is the sign-off command's own
-figures (extracted parasitics, worst of every mode and corner).
+`Lane to GDS and sign-off`_, `Tile clock trees`_ and `Tile to GDS and sign-off`_.
+The global-route rows have propagated clocks and global-route parasitics, and
+the GDS rows are the sign-off command's own figures (extracted parasitics,
+worst of every mode and corner).
 
 .. _First synthesis: first_synthesis.rst
 .. _First placement of both levels: first_placement.rst
@@ -30,3 +32,4 @@ figures (extracted parasitics, worst of every mode and corner).
 .. _Coverage: coverage.rst
 .. _Lane to GDS and sign-off: lane_full_pass.rst
 .. _Tile clock trees: tile_clock_tree.rst
+.. _Tile to GDS and sign-off: tile_full_pass.rst

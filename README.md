@@ -11,17 +11,25 @@ Forney decoder, four banks of three 32x46 SRAMs that hold packets during
 decode, eight receive ports released at a fixed latency of 22 cycles, and an
 AXI4-Lite register port.
 
-![Lane after routing and its ECO](runs/img/pcs_lane_final.png)
+![The tile after routing and its ECO: eight lanes along the south edge, the SRAM strip and the top's logic](runs/img/pcs_tile_final.png)
 
 ## Status
 
-The lane is signed off: its whole sign-off run on the routed lane gave
-`SIGNOFF PASS pcs_lane` (run record Lane to GDS and sign-off). The tile is not
-signed off: it is synthesized at full size, placed, has its clock trees and
-its global route, and its first detailed route stopped on SRAM pin access (run
-record Tile clock trees, global route and a first detailed route). No whole
-sign-off run of the tile exists yet, so the tile has no GDS and the lane's
-views have not yet been judged at the top.
+Both levels are routed and have GDS, and both have a whole sign-off run in
+both modes and every corner.
+
+- The lane is signed off: `SIGNOFF PASS pcs_lane` (run records Lane to GDS and
+  sign-off, and Tile to GDS and sign-off, where it was rebuilt from its ECO
+  and passed again with the same figures).
+- The tile is not signed off. Its whole run ended `SIGNOFF FAIL pcs_tile` on
+  four checks (run record Tile to GDS and sign-off): one of them, eleven
+  read-data and 24 write-data AXI bits that the register map never uses, is
+  now allowed with that reason; the other three stand in `signoff/pending`
+  with their figures (shift hold -7.8 ps at four input-port endpoints, data
+  slew over 320 ps on 108 pins at SS, clock slew up to 130.1 ps at TT and a
+  core_clk port skew of 50.95 ps against 50 ps).
+- `make signoff` has not been run from a clean checkout (about five hours of
+  flow).
 
 RTL freeze is declared at commit `b8ad025`. From there on an RTL change needs
 a reason from a report, a review or a failing test, written in its commit.
@@ -29,32 +37,35 @@ a reason from a report, a review or a failing test, written in its commit.
 ## Targets and results
 
 Figures name the run record (in [runs/](runs/runs.rst)) and the commit of the
-files that made them: lane and bench figures from `6f84e72` to `85fe4b8`
-(files of the lane unchanged between them), and tile figures from `65f0c79`.
-Later commits capped the ECO's hold repair, which the lane's run predates.
+files that made them: lane and bench figures from `6f4923a` (the lane rebuilt
+from its ECO, same figures as its first pass at `6f84e72`), tile figures from
+`22f1336` (detailed route with the files of `6f4923a`, ECO and final with
+those of `22f1336`).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| receive throughput, 8 lanes | at least 1,190 packets per 1,000 cycles | 1,198.3 | Lane to GDS and sign-off |
-| transmit throughput, 8 lanes | at least 4,750 dwords per 1,000 cycles | 4,800 | Lane to GDS and sign-off |
-| receive latency, buffer read to port | at most 22 cycles | 22 on every lane | Lane to GDS and sign-off |
-| SerDes-to-port delay | 25.3 to 26.4 ns | 25.334 to 26.336 ns | Lane to GDS and sign-off |
+| receive throughput, 8 lanes | at least 1,190 packets per 1,000 cycles | 1,198.3 | Tile to GDS and sign-off |
+| transmit throughput, 8 lanes | at least 4,750 dwords per 1,000 cycles | 4,800 | Tile to GDS and sign-off |
+| receive latency, buffer read to port | at most 22 cycles | 22 on every lane | Tile to GDS and sign-off |
+| SerDes-to-port delay | 25.3 to 26.4 ns | 25.334 to 26.336 ns | Tile to GDS and sign-off |
 | coverage, lines and branches | 90% at each level | lane 100% and 98.8%, tile 100% and 99.5% | Coverage |
 | mutants caught, all and control | 26 of 30, 14 of 20 | lane 28, 17; tile 26, 18 | Coverage |
 | lane size | 25,000 instances | 25,037 cells at synthesis, 24,804 placed | Lane to GDS and sign-off |
-| top size | 17,000 instances (plan) | 50,749 cells at synthesis | Tile clock trees |
+| top size | 17,000 instances (plan) | 50,534 cells at synthesis, 44,195 without buffers and ties (bound 51,000) | Tile to GDS and sign-off |
 | lane outline and utilization | 58% | 69.9 x 99.4 um, 58.2% at floorplan, 59.6% routed (60.0% with taps) | Lane to GDS and sign-off |
 | lane timing, every mode and corner | not negative | setup +40.2 ps, hold +2.2 ps | Lane to GDS and sign-off |
+| tile timing, every mode and corner | not negative | setup +11.9 ps, hold -7.8 ps (4 endpoints, shift, FF) | Tile to GDS and sign-off |
+| flat timing, tile with its eight lanes | not negative | func: setup +11.9 ps, hold +0.3 ps; shift: hold -13.6 ps at FF | Tile to GDS and sign-off |
 | lane clock trees | core 250 ps share; rx, tx 350 ps and 80 ps skew | core 191.7 to 242.3 ps at global route; skew 49.4 ps at sign-off | Lane to GDS and sign-off |
-| lane power and IR drop | IR at most 1% | 12.17 mW, 0.27% | Lane to GDS and sign-off |
-| lane DRC, LVS, routing | clean | 0 router markers, DRC clean, LVS by tracing | Lane to GDS and sign-off |
+| tile clock tree, core_clk over nine blocks | 100 ps skew, 600 ps insertion | 94.6 ps, 481.4 ps at SS; rx and tx in the tile at most 188.3 ps and 18.9 ps from the lane pins | Tile to GDS and sign-off |
+| clock slew and core_clk port skew | 60 ps at TT; 50 ps | 130.1 ps on 92 pins; 50.95 ps at SS | Tile to GDS and sign-off |
+| data slew | 320 ps | 408.7 ps, 108 pins over at SS | Tile to GDS and sign-off |
+| power and IR drop | IR at most 2% at the tile, 1% in the lane | tile 165.99 mW, VDD 1.89%; lane 12.17 mW, 0.27% | Tile to GDS and sign-off |
+| DRC, LVS, routing | clean | both levels: 0 router markers, DRC clean, LVS by tracing | Tile to GDS and sign-off |
 | Gray buses | 700 ps a bit, 150 ps spread | worst bit 153.3 ps, spread 20.3 ps | Lane to GDS and sign-off |
-| SLVT share | at most 35% of instances | lane 19.1%, tile 5.7% (placed) | Lane to GDS and sign-off |
-| tile die | near 4:1, lanes along the south edge | 621.7 x 173.7 um (3.6:1), 107,975 um2 | Tile clock trees |
-| tile clock tree, core_clk over nine blocks | 100 ps skew, 600 ps insertion | 50.4 ps, 438.0 ps at SS (placement parasitics) | Tile clock trees |
-| cfg_clk against core_clk at the top | balanced | -2.5 ps at SS, -11.8 ps at FF | Tile clock trees |
-| tile timing at global route | not negative | setup -2.5 ps, hold -4.7 ps (one endpoint), overflow 0 | Tile clock trees |
-| tile routing, GDS, whole sign-off | clean | detailed route stops on SRAM pin access | Tile clock trees |
+| SLVT share | at most 35% of instances | lane 19.1%, tile 7.1% | Tile to GDS and sign-off |
+| tile die | near 4:1, lanes along the south edge | 621.672 x 173.415 um (3.6:1), 107,810 um2, 208,195 instances with fill | Tile to GDS and sign-off |
+| tile channels | at most 10 um | 8.01 um | Tile to GDS and sign-off |
 
 ## Closed
 
@@ -65,37 +76,39 @@ Later commits capped the ECO's hold repair, which the lane's run predates.
 - Full RTL of both levels (`rtl/`), DEPTH = 8, frozen at `b8ad025`.
 - Tile testbench with twelve runs, coverage above 90% of lines and branches
   and mutants above the bars at both levels, all in the landing check.
-- The lane from RTL to GDS with its views for the tile, and its whole
-  sign-off run passing.
+- Both levels from RTL to GDS, with the lane's views for the tile, and a whole
+  sign-off run of each; the lane's passes.
 - Scan: four chains a lane and three in the top, stitched after placement with
-  lockup latches between trees, shifted through every chain of the lane's
-  final netlist by `scripts/scan_shift.py`.
+  lockup latches between trees, shifted through every chain of both levels'
+  final netlists by `scripts/scan_shift.py`, which also writes each level's
+  chain order for test (`build/LEVEL/scan_chains.txt`). The lane's two core
+  chains are balanced (1,387 and 1,386 flops); the rx and tx chains (1,436 and
+  355) and the top's cfg chain (72) are each one clock tree, as the chains
+  must be, so they cannot be balanced against the others.
 - The project's own checks (`scripts/`), each seen to fail on its planted bad
   input (`make scripts-faults`), and `make signoff`.
 
 ## Open
 
-- The tile's detailed route stops on SRAM pin access (DRT-0255): the SRAMs sit
-  on the row grid with their 24 nm M4 pins 12 nm off the track grid. Then its
-  ECO, GDS and whole sign-off run, and the project's checks on the routed
-  tile (flat timing over the nine blocks, clock skew and insertion, the tile's
-  scan chains, SLVT and channels).
-- One hold miss at the tile's global route, `u_rs_decoder.input_syndrome[12]`
-  at -4.7 ps, squeezed by about 60 ps of leaf skew on both sides; the tile's
-  ECO adds no hold buffers yet, because an added cell sends the whole tile
-  back through detailed routing.
+- The tile's sign-off misses in `signoff/pending`: shift hold at the
+  `ltx_data` input ports (-7.8 ps), data slew (108 pins at SS), clock slew
+  (92 pins at TT) and core_clk port skew (50.95 ps). The tree stage's leaf
+  balancing moves late registers onto earlier leaves with no cap on a leaf's
+  pins and left leaves of up to 108 pins; the tile's ECO repairs hold but not
+  design rules; its full reroute after hold repair moves port paths by up to
+  12.8 ps. A design-rule step tried in the ECO was left out (run record).
+- Flat timing across the tile and its lanes misses shift hold at FF by
+  13.6 ps (36 endpoints), on the same input-port paths.
 - Three of the twelve SRAMs (`u_sram0` of banks 1 to 3) face away from the
   logic that the placer put beside them (`scripts/utilization.tcl` on the
-  placed tile), while the flow's own check, which takes the bank's center,
+  final tile), while the flow's own check, which takes the bank's center,
   passes them.
-- The top has 50,749 cells at synthesis against 17,000 planned, within 0.5%
-  of the tile limits' bound of 51,000.
-- The locked lane limits plan 50,000 cells, twice the 25,000 of the
-  requirements; the design is sized to 25,000.
-- Scan chains are not balanced (lane chains of 1,387, 1,386, 1,436 and 355
-  flops) and the flow writes no chain-order file for a tester.
+- `make signoff` from a clean checkout has not been run.
+- The locked limits plan 50,000 lane cells and 34,000 top cells, twice the
+  requirements' 25,000 and 17,000; the design is sized to the requirements
+  for the lane, and the top has 44,195 cells without buffers and ties.
 - The tile's trunk to the lane pins is about 215 ps at SS against the plan's
-  250 ps, and its top registers at 399 to 438 ps against the plan's 500 ps.
+  250 ps.
 
 ## Use
 
