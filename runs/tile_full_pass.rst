@@ -142,6 +142,31 @@ Its worst hold path is the same input-port path as the sign-off run's. The
 scan-shift checks now also write each level's chain order, with ports and
 inversions, to ``build/LEVEL/scan_chains.txt``.
 
+make signoff
+------------
+
+``make signoff`` was then run with the files of ``f56d5ac`` on the warm build
+cache, not from a clean checkout. It rebuilt the tile's ECO and final stages
+(the ECO again added 363 cells), ran both whole sign-off runs, the project's
+checks and their planted faults. Its summary (``build/signoff/summary.txt``)::
+
+  sign-off summary, 2026-12-20 21:18 UTC: not signed off
+  failed: scripts-signoff
+  flow pcs_lane      pass (final views)
+  flow pcs_tile      pass (final)
+  signoff pcs_lane   SIGNOFF PASS pcs_lane: 27 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults
+  signoff pcs_tile   SIGNOFF OPEN pcs_tile (not signed off): 27 passed; open: slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults
+  scripts-signoff    FAIL
+    FAIL  scripts-utilization-tile  FAIL utilization: SRAMs with pins away from their logic 3 of 12
+    FAIL  scripts-flat-timing  FAIL flat_timing: shift fast: setup 483.9 ps, hold -13.6 ps
+    (the other nine checks pass)
+  scripts-faults     pass (all eleven planted faults fail their checks as planted)
+
+The tile's run now passes structure with the ``[[allow]]`` entries, and its
+record check found the rebuilt tile's figures equal to those recorded above.
+Every open item of the tile's run is matched to its row in
+``signoff/pending``; the two failing project checks have project rows there.
+
 What is open
 ------------
 

@@ -21,14 +21,19 @@ both modes and every corner.
 - The lane is signed off: `SIGNOFF PASS pcs_lane` (run records Lane to GDS and
   sign-off, and Tile to GDS and sign-off, where it was rebuilt from its ECO
   and passed again with the same figures).
-- The tile is not signed off. Its whole run ended `SIGNOFF FAIL pcs_tile` on
-  four checks (run record Tile to GDS and sign-off): one of them, eleven
-  read-data and 24 write-data AXI bits that the register map never uses, is
-  now allowed with that reason; the other three stand in `signoff/pending`
-  with their figures (shift hold -7.8 ps at four input-port endpoints, data
+- The tile is not signed off. Its first whole run ended `SIGNOFF FAIL
+  pcs_tile` on four checks (run record Tile to GDS and sign-off): one of them,
+  eleven read-data and 24 write-data AXI bits that the register map never
+  uses, is now allowed with that reason, and the next whole run ended
+  `SIGNOFF OPEN`; the other three stand in `signoff/pending` with their
+  figures (shift hold -7.8 ps at four input-port endpoints, data
   slew over 320 ps on 108 pins at SS, clock slew up to 130.1 ps at TT and a
   core_clk port skew of 50.95 ps against 50 ps).
-- `make signoff` has not been run from a clean checkout (about five hours of
+- `make signoff` ran on the warm build cache with the files of `f56d5ac`:
+  lane `SIGNOFF PASS`, tile `SIGNOFF OPEN` (slack, clocks, electrical, each
+  matched to its pending row), the project's checks pass but for the tile's
+  SRAM orientation and flat shift hold at FF, and every planted fault fails
+  its check. It has not been run from a clean checkout (about five hours of
   flow).
 
 RTL freeze is declared at commit `b8ad025`. From there on an RTL change needs
