@@ -167,6 +167,31 @@ record check found the rebuilt tile's figures equal to those recorded above.
 Every open item of the tile's run is matched to its row in
 ``signoff/pending``; the two failing project checks have project rows there.
 
+A trial of the fixes, not committed
+-----------------------------------
+
+A copy of the project, with the build cache copied up to the tile's placement,
+was taken from the tree stage to GDS with three changes: the tree stage's leaf
+balancing moves a register only onto a leaf with fewer than 24 register pins;
+the design-rule repair at global route aims 20% under the slew limit; the ECO's
+hold margin is 10 ps with a budget of 2%. The tree stage then moved 156 late
+registers (362 before) and ended at 51.0 ps of skew over the nine blocks. The
+global route's repair found 83 slew violations (5 before). The ECO added 1,315
+cells in shift and 66 in func (func setup +14.4 ps), and the route after it
+ended at 0 violations. ``signoff run --only slack,clocks,electrical`` on its
+final database::
+
+  OPEN  electrical   slew/func/SS: 54 pins over; worst place8088/Y 0.4033 ns (at most 0.32)
+  OPEN  slack        hold/shift/FF: -0.004498 ns, ltx_data3[10] to u_tx_relay3.skid_payload[10]$_SDFFE_PN0P_/D; 2 of 20148 endpoints miss
+  FAIL  clocks       pending/slew/*: nothing fails under the pending row pcs_tile:clocks:slew/*: remove the row
+                     pending/port_skew/func/SS/core_clk: nothing fails under the pending row ...: remove the row
+  figures: setup_slack_ns=0.012408 hold_slack_ns=-0.004498
+
+The leaf cap clears the clock slew and the port skew. The slew margin halves
+the data-slew misses but leaves BUFx2 buffers on long lane-input nets, and the
+larger hold margin still leaves two input-port endpoints after the reroute.
+The trial ran no whole sign-off run and is not in the committed flow.
+
 What is open
 ------------
 

@@ -101,7 +101,10 @@ those of `22f1336`).
   balancing moves late registers onto earlier leaves with no cap on a leaf's
   pins and left leaves of up to 108 pins; the tile's ECO repairs hold but not
   design rules; its full reroute after hold repair moves port paths by up to
-  12.8 ps. A design-rule step tried in the ECO was left out (run record).
+  12.8 ps. A design-rule step tried in the ECO was left out, and a trial with
+  a cap on the leaf balancing cleared the clock slew and port skew but not the
+  data slew or the port hold (both in the run record; neither is in the
+  committed flow).
 - Flat timing across the tile and its lanes misses shift hold at FF by
   13.6 ps (36 endpoints), on the same input-port paths.
 - Three of the twelve SRAMs (`u_sram0` of banks 1 to 3) face away from the
