@@ -94,5 +94,9 @@ figure = "bench_tx_dwords_per_kcycle"
 min = 4750
 
 [[goal]]
-figure = "bench_max_rx_latency_cycles"
+figure = "bench_rx_latency_cycles"
 max = 22
+
+[[goal]]
+figure = "die_area_um2"
+max = 108000
