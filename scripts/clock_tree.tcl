@@ -44,6 +44,7 @@ if {[dict get $options --corner] eq ""} {
   }
   require_files $options $keys
   set failures {}
+  set summary {}
   foreach corner {slow fast} {
     set words [list --level $level --corner $corner --sdc [dict get $options --sdc]]
     foreach key $keys {
@@ -59,11 +60,18 @@ if {[dict get $options --corner] eq ""} {
         set verdict $line
       } elseif {![regexp {^(Warning|Error|\[|child process)} $line]} {
         puts $line
+        if {[regexp {^core_clk (over|in the lane)} $line]} {
+          lappend summary "$corner: $line"
+        }
       }
     }
     if {![string match "PASS *" $verdict]} {
       lappend failures "$corner: [regsub {^FAIL [a-z_]+: } $verdict {}]"
     }
+  }
+  # both corners side by side
+  foreach line $summary {
+    puts $line
   }
   finish [lindex $failures 0]
 }

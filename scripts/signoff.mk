@@ -20,7 +20,7 @@ SCRIPT_CHECKS = scripts-scan-shift-lane scripts-scan-shift-tile scripts-reset-si
   scripts-gray-buses-tile scripts-slvt-share-lane scripts-slvt-share-tile scripts-utilization-lane \
   scripts-utilization-tile scripts-clock-tree scripts-flat-timing
 FAULT_CHECKS = faults-scan-shift-rx-mux faults-scan-shift-no-lockup faults-reset-sim faults-gray-buses \
-  faults-gray-buses-parasitics faults-slvt-share faults-utilization faults-clock-tree faults-clock-tree-inverted \
+  faults-gray-buses-parasitics faults-slvt-share faults-utilization faults-utilization-sram faults-clock-tree faults-clock-tree-inverted \
   faults-clock-tree-parasitics faults-flat-timing
 
 .PHONY: signoff scripts-signoff scripts-faults $(SCRIPT_CHECKS) $(FAULT_CHECKS)
@@ -143,6 +143,13 @@ faults-utilization:
 	  openroad -no_init -no_splash -exit tests/faults/utilization_m7_strap.tcl > $(FAULT_WORK)/lane_m7.log 2>&1 \
 	  || { echo "FAIL $@: the M7 strap could not be added, see $(FAULT_WORK)/lane_m7.log"; exit 1; }
 	$(call expect_failure,scripts/utilization.tcl --level pcs_lane --db $(FAULT_WORK)/lane_m7.odb --unrouted,utilization,above M6,utilization)
+
+# an SRAM mirrored on the final tile, its pins turned away from its cells
+faults-utilization-sram:
+	@mkdir -p $(FAULT_WORK); FAULT_DB=$(TILE_FINAL_DB) FAULT_OUT=$(FAULT_WORK)/tile_mirrored.odb \
+	  openroad -no_init -no_splash -exit tests/faults/utilization_mirrored_sram.tcl > $(FAULT_WORK)/tile_mirrored.log 2>&1 \
+	  || { echo "FAIL $@: the SRAM could not be mirrored, see $(FAULT_WORK)/tile_mirrored.log"; exit 1; }
+	$(call expect_failure,scripts/utilization.tcl --level pcs_tile --db $(FAULT_WORK)/tile_mirrored.odb,utilization,SRAMs with pins away from their logic 1 of 12,utilization_sram)
 
 faults-clock-tree:
 	$(call expect_failure,scripts/clock_tree.tcl --level pcs_lane --estimate --lane-db $(LANE_CTS_DB) \

@@ -306,12 +306,11 @@ if {[catch {
         continue
       }
 
-      # the logic must not lie beyond the macro's far quarter, so logic straight above or below passes
+      # the logic's centroid must lie on the pin side of the macro's centre line
       set offset_x [expr {$sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
       set offset_y [expr {$sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
       set toward [dict get [list west [expr {-$offset_x}] east $offset_x south [expr {-$offset_y}] north $offset_y] $edges]
-      set quarter [expr {($edges in {west east} ? [$box getDX] : [$box getDY]) / 4.0}]
-      if {$toward < -$quarter} {
+      if {$toward <= 0} {
         lappend wrong "[$inst getName] faces $edges, away from its logic"
       }
     }

@@ -161,7 +161,7 @@ if {$::env(CHECK_LEVEL) eq "pcs_lane"} {
   set off [lmap gap $spacing {expr {abs($gap - 8.0) > 0.05 ? $gap : [continue]}}]
   verdict lane_channels [expr {[llength $spacing] == 7 && ![llength $off]}] "channels of [lsort -unique $spacing] um, 8 um planned"
 
-  # sram orientation: pins face the bank's centre
+  # sram orientation: the cells on each SRAM's local nets lie on its pin side
   set wrong {}
   set srams 0
   foreach inst [$block getInsts] {
@@ -169,14 +169,41 @@ if {$::env(CHECK_LEVEL) eq "pcs_lane"} {
       continue
     }
     incr srams
-    regexp {u_bank(\d)} [$inst getName] -> bank
-    set left [[$block findInst u_lane[expr {2 * $bank}]] getBBox]
-    set center [microns [$left xMax]]
     set box [$inst getBBox]
-    set middle [microns [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set facing_east [expr {[$inst getOrient] in {MY R180}}]
-    if {$facing_east != ($middle < $center + 4.0)} {
-      lappend wrong "[$inst getName] [$inst getOrient]"
+    set edges {}
+    set sum_x 0.0
+    set sum_y 0.0
+    set count 0
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {[$iterm getSigType] in {POWER GROUND} || $net eq "NULL"} {
+        continue
+      }
+      set pin [$iterm getBBox]
+      lappend edges [lindex [lsort -integer -stride 2 -index 1 [list west [expr {[$pin xMin] - [$box xMin]}] \
+        east [expr {[$box xMax] - [$pin xMax]}] south [expr {[$pin yMin] - [$box yMin]}] north [expr {[$box yMax] - [$pin yMax]}]]] 0]
+      if {[llength [$net getITerms]] > 8} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        set cell [$other getInst]
+        if {$cell ne $inst && ![[$cell getMaster] isBlock] && [$cell isPlaced]} {
+          lassign [$cell getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+          incr count
+        }
+      }
+    }
+    set edges [lsort -unique $edges]
+    if {[llength $edges] != 1 || !$count} {
+      lappend wrong "[$inst getName] pins on $edges, $count placed cells"
+      continue
+    }
+    set offset_x [expr {$sum_x / $count - ([$box xMin] + [$box xMax]) / 2.0}]
+    set offset_y [expr {$sum_y / $count - ([$box yMin] + [$box yMax]) / 2.0}]
+    if {[dict get [list west [expr {-$offset_x}] east $offset_x south [expr {-$offset_y}] north $offset_y] $edges] <= 0} {
+      lappend wrong "[$inst getName] faces $edges"
     }
   }
   verdict sram_orientation [expr {$srams == 12 && ![llength $wrong]}] "$srams SRAMs, [llength $wrong] facing away [lrange $wrong 0 1]"

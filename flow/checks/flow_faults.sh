@@ -98,6 +98,24 @@ else
   echo "skip  illegal macro: the tile has no floorplan yet"
 fi
 
+# the layout check on a tile whose SRAM is mirrored, its pins turned away from the cells that it serves
+if [ -f build/pcs_tile/place.odb ]; then
+  cat > "$scratch/mirrored.tcl" <<'EOF'
+read_db build/pcs_tile/place.odb
+set sram [[ord::get_db_block] findInst u_bank2.u_sram1.u_macro]
+$sram setPlacementStatus PLACED
+$sram setOrient MY
+$sram setPlacementStatus FIRM
+write_db build/flow/faults/mirrored.odb
+EOF
+  openroad -no_init -no_splash -exit "$scratch/mirrored.tcl" > "$scratch/mirrored_db.log" 2>&1
+  flow/checks/check_layout.sh pcs_tile build/pcs_tile/floorplan.odb "$scratch/mirrored.odb" > "$scratch/mirrored.log" 2>&1 \
+    && echo "unexpected success" >> "$scratch/mirrored.log"
+  expect "a mirrored SRAM" "FAIL  sram_orientation: 12 SRAMs, 1 facing away .u_bank2.u_sram1" "$scratch/mirrored.log"
+else
+  echo "skip  mirrored SRAM: the tile has no placement yet"
+fi
+
 # the layout check on a lane with core_clk moved to the south edge
 cat > "$scratch/moved_pin.tcl" <<'EOF'
 read_db build/pcs_lane/place.odb

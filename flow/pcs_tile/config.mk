@@ -44,7 +44,10 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.65
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_place.tcl
 export SCAN_CHAINS = core_clk {32 33} cfg_clk 34
-export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/pre_resize.tcl
+export PRE_RESIZE_TCL = $(PROJECT_DIR)/flow/scripts/resize_tile.tcl
+# no wire longer than this between repeaters, in um: a BUFx2 on 231 um of M6 bus read 403 ps of slew at SS,
+# and the resizer's own delay-optimal spacing is 173 um
+export PCS_MAX_WIRE_LENGTH = 170
 export POST_DETAIL_PLACE_TCL = $(PROJECT_DIR)/flow/scripts/post_detail_place.tcl
 export SKIP_REPORT_METRICS = 1
 
@@ -56,6 +59,9 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/trunk_post_cts.tcl
 export PCS_SDC = $(PROJECT_DIR)/constraints/pcs_tile_flow.sdc
 export HOLD_SLACK_MARGIN = 10
+# register clock pins that the leaf balancing may load onto one BUFx12: with no cap, a leaf of 108 pins
+# read 130 ps of clock slew at TT against 60 ps, and a cap of 24 kept every leaf of the routed tile under it
+export PCS_LEAF_PINS = 24
 
 # global route
 # the global-route tree report sees only the top's own registers, so it gives no verdict
@@ -65,6 +71,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_repair.tcl
 # hold buffers that one repair may add, in percent of the instances
 export PCS_HOLD_BUFFER_PERCENT = 1.5
+# slew margin of the design-rule repair on global-route parasitics, in percent of the 320 ps limit
+export PCS_GRT_SLEW_MARGIN = 20
+# a BUFx10 on one 91-load net of M2 and M3 read 345 ps at its far loads, where the estimate leaves out
+# the via stack down to every pin
+export PCS_MAX_FANOUT = 64
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route
@@ -79,9 +90,12 @@ export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(LANE_DIR)/views/pcs_lane_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_DIR)/views/pcs_lane_fast.lib $(SRAM_LIB)
 export ADDITIONAL_LIBS = $(LANE_DIR)/views/pcs_lane_slow.lib $(SRAM_LIB)
 endif
-# hold buffers on extracted parasitics; any added cell sends the whole tile through detailed routing again
-export PCS_ECO_HOLD_MARGIN = 5
-export PCS_ECO_BUFFER_PERCENT = 1
+# hold buffers on extracted parasitics; any added cell sends the whole tile through detailed routing
+# again, which moved repaired input-port paths by up to 12.8 ps, so shift mode, where the transmit ports
+# meet skid registers on late leaves, repairs to a wider margin
+export PCS_ECO_HOLD_MARGIN = 10
+export PCS_ECO_SHIFT_HOLD_MARGIN = 20
+export PCS_ECO_BUFFER_PERCENT = 2
 
 # final: the lane's routed layout goes into the tile's; the SRAM model has no layout
 export ADDITIONAL_GDS = $(LANE_DIR)/6_final.gds

@@ -85,6 +85,9 @@ case $stage in
     inputs=($build/floorplan.odb $build/floorplan.sdc flow/scripts/post_global_place.tcl flow/scripts/scan_stitch.tcl flow/scripts/timing_checks.tcl
       flow/scripts/pre_resize.tcl flow/scripts/post_detail_place.tcl flow/scripts/place_report.tcl flow/scripts/check_grid.tcl
       flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py)
+    if [ "$level" = pcs_tile ]; then
+      inputs+=(flow/scripts/resize_tile.tcl)
+    fi
     ;;
   cts)
     section="clock tree"
@@ -250,14 +253,22 @@ case $stage in
     # hold repair in each mode on extracted parasitics, then the whole design routed again
     rm -f "$build"/eco*.odb "$build"/eco*.spef "$build"/eco_*.rpt
     eco() {
-      PCS_ECO_STEP=$1 PCS_DB=$PWD/$build/$2 PCS_OUT=$PWD/$build/$3 PCS_SPEF=$PWD/$build/eco.spef "${orfs[@]}" \
-        RUN_SCRIPT=$PWD/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$1 run
+      PCS_ECO_STEP=$1 PCS_DB=$PWD/$build/$2 PCS_OUT=$PWD/$build/$3 PCS_SPEF=$PWD/$build/$4 "${orfs[@]}" "${@:6}" \
+        RUN_SCRIPT=$PWD/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$1$5 run
     }
-    eco extract route.odb eco_extract.odb
-    eco shift eco_extract.odb eco_shift.odb
-    eco func eco_shift.odb eco_func.odb
     logs=$work/logs/asap7/$level/base
-    added=$(cat "$logs/5_4_eco_shift.log" "$logs/5_4_eco_func.log" | awk '/FLW-0950/ {sum += $(NF - 1); found++} END {print (found == 2 ? sum : "missing")}')
+    added() {
+      cat "$logs/5_4_eco_shift$1.log" "$logs/5_4_eco_func$1.log" | awk '/FLW-0950/ {sum += $(NF - 1); found++} END {print (found == 2 ? sum : "missing")}'
+    }
+    shift_margin=()
+    if [ "$level" = pcs_tile ]; then
+      shift_margin=(PCS_ECO_HOLD_MARGIN=$(make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/$config" WORK_HOME=/tmp \
+        print-PCS_ECO_SHIFT_HOLD_MARGIN | sed 's/^PCS_ECO_SHIFT_HOLD_MARGIN: //'))
+    fi
+    eco extract route.odb eco_extract.odb eco.spef ""
+    eco shift eco_extract.odb eco_shift.odb eco.spef "" "${shift_margin[@]}"
+    eco func eco_shift.odb eco_func.odb eco.spef ""
+    added=$(added "")
     echo "eco: $added cells added"
     if [ "$added" = 0 ]; then
       # nothing moved, so the routed wires stand and only the fill goes back
@@ -268,8 +279,16 @@ case $stage in
       cp "$results/5_3_fillcell.odb" "$build/eco.odb"
       cp "$build/route_drc.rpt" "$build/eco_drc.rpt"
     else
-      eco route eco_func.odb eco.odb
+      eco route eco_func.odb eco.odb eco.spef ""
       cp "$reports/eco_drc.rpt" "$build/eco_drc.rpt"
+    fi
+
+    # the routed result extracted again and measured in each mode, without repair
+    if [ "$level" = pcs_tile ]; then
+      eco extract eco.odb eco_check.odb eco_check.spef _check
+      eco shift eco_check.odb eco_check_shift.odb eco_check.spef _check PCS_ECO_BUFFER_PERCENT=0
+      eco func eco_check_shift.odb eco_check_func.odb eco_check.spef _check PCS_ECO_BUFFER_PERCENT=0
+      grep -h "FLW-0952" "$logs"/5_4_eco_shift_check.log "$logs"/5_4_eco_func_check.log | sed 's/^/eco: re-extracted, /'
     fi
     cp "$build/route.sdc" "$build/eco.sdc"
     ;;

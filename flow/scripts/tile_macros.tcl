@@ -69,3 +69,5 @@ foreach inst [$block getInsts] {
 }
 
 utl::info FLW 946 "Placed [check_macros] macros."
+
+source $::env(PROJECT_DIR)/flow/scripts/tile_regions.tcl

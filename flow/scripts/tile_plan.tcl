@@ -32,12 +32,12 @@ proc tile_plan {strip} {
   }
 
   # bank k is centred over the channel between lanes 2k and 2k+1, 40% up the strip
-  # the west SRAM is mirrored so that its pins face east, the other two face west
+  # every SRAM faces west, where tile_regions.tcl holds the cells on its pins
   set gap 6.0
   set sram_y [expr {$lanes_top + 0.4 * ($strip - $sram_height)}]
   for {set bank 0} {$bank < 4} {incr bank} {
     set center [expr {$lanes_x + (2 * $bank + 1) * $lane_width + (2 * $bank + 0.5) * $channel}]
-    dict set plan srams $bank 0 [list [expr {$center - $gap / 2 - $sram_width}] $sram_y MY]
+    dict set plan srams $bank 0 [list [expr {$center - $gap / 2 - $sram_width}] $sram_y R0]
     dict set plan srams $bank 1 [list [expr {$center + $gap / 2}] $sram_y R0]
     dict set plan srams $bank 2 [list [expr {$center + 1.5 * $gap + $sram_width}] $sram_y R0]
   }

@@ -242,6 +242,7 @@ proc trunk_leaf_trim {core_sinks} {
 
   set late 0
   set early 0
+  set full 0
   dict for {name pairs} $times {
     foreach pair $pairs {
       lassign $pair iterm time
@@ -258,7 +259,18 @@ proc trunk_leaf_trim {core_sinks} {
       if {$time - $middle <= 20 || ![dict exists $on_time $head]} {
         continue
       }
-      set others [lsearch -all -inline -not -index 0 [dict get $on_time $head] [$iterm getNet]]
+      # only onto a leaf with room: with no cap, moves piled up to 108 register pins on one leaf buffer,
+      # whose clock slew broke the 60 ps limit at TT
+      set others {}
+      foreach other [lsearch -all -inline -not -index 0 [dict get $on_time $head] [$iterm getNet]] {
+        if {[llength [[lindex $other 0] getITerms]] - 1 < $::env(PCS_LEAF_PINS)} {
+          lappend others $other
+        }
+      }
+      if {![llength $others]} {
+        incr full
+        continue
+      }
       lassign [trunk_nearest $others {*}[trunk_xy $iterm]] nearest distance
       if {$distance < 25} {
         $iterm disconnect
@@ -268,8 +280,8 @@ proc trunk_leaf_trim {core_sinks} {
     }
   }
   estimate_parasitics -placement
-  utl::info FLW 1228 [format "Leaves' middle %.1f ps: %d pads on %d early leaves and %d early registers, %d late registers moved." \
-    $middle $pads [dict size $padded] $early $late]
+  utl::info FLW 1228 [format "Leaves' middle %.1f ps: %d pads on %d early leaves and %d early registers, %d late registers moved, %d left where every leaf near them is full." \
+    $middle $pads [dict size $padded] $early $late $full]
 }
 trunk_leaf_trim $core_sinks
 

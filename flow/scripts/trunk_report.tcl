@@ -31,3 +31,39 @@ if {$mode eq "shift"} {
 }
 close $out
 write_tree_report $::env(PCS_REPORT) "$mode mode, [file tail $::env(PCS_DB)], timing" {}
+
+# largest leaf and worst clock slew at the registers
+set largest 0
+set largest_driver ""
+set worst 0.0
+set worst_pin ""
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set registers 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver [[$iterm getInst] getName]
+    } elseif {[[[$iterm getInst] getMaster] isSequential]} {
+      incr registers
+      set pin [get_pins -quiet [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      if {$pin ne ""} {
+        set slew [get_property $pin slew_max]
+        if {$slew > $worst} {
+          set worst $slew
+          set worst_pin [get_full_name $pin]
+        }
+      }
+    }
+  }
+  if {$registers > $largest} {
+    set largest $registers
+    set largest_driver $driver
+  }
+}
+set out [open $::env(PCS_REPORT) a]
+puts $out [format "largest leaf: %d register clock pins on %s" $largest $largest_driver]
+puts $out [format "worst clock slew at a register: %.1f ps at %s" $worst $worst_pin]
+close $out
