@@ -24,3 +24,4 @@ model:
 	python3 model/gen_cases.py
 
 include scripts/signoff.mk
+include scripts/handoff.mk

@@ -81,6 +81,14 @@ for target in scripts-signoff scripts-faults; do
   fi
 done
 
+# the views, constraints, pin order and reports that chip integration takes
+if part handoff make --no-print-directory handoff "HANDOFF_RUN=${HANDOFF_RUN:-signoff-$(date -u '+%Y%m%dT%H%MZ')}"; then
+  record handoff "pass, $(grep -E '^handoff: [0-9]+ of' "$logs/handoff.log" | tail -n 1)"
+else
+  record handoff "FAIL, see $logs/handoff.log"
+  failed+=(handoff)
+fi
+
 if [ ${#failed[@]} -gt 0 ] || [ $signed -eq 0 ]; then
   verdict="not signed off"
 else

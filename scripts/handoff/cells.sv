@@ -1,0 +1,19 @@
+// behavioural models of the kit cells that the RTL instantiates by name
+module AO22x2_ASAP7_75t_L (output wire Y, input wire A1, input wire A2, input wire B1, input wire B2);
+  assign Y = (A1 & A2) | (B1 & B2);
+endmodule
+
+module INVx2_ASAP7_75t_L (output wire Y, input wire A);
+  assign Y = ~A;
+endmodule
+
+// the enable is latched while the clock is low
+module ICGx1_ASAP7_75t_L (output wire GCLK, input wire CLK, input wire ENA, input wire SE);
+  logic enabled;
+  always_latch begin
+    if (!CLK) begin
+      enabled = ENA | SE;
+    end
+  end
+  assign GCLK = CLK & enabled;
+endmodule
