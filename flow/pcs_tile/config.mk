@@ -74,9 +74,6 @@ export PCS_HOLD_BUFFER_PERCENT = 1.5
 # slew margin of the design-rule repair on global-route parasitics, in percent of the 320 ps limit: a BUFx2
 # driving a lane input over about 220 um of M6 estimated 201 ps and extracted 403 ps, twice the estimate
 export PCS_GRT_SLEW_MARGIN = 50
-# a BUFx10 on one 91-load net of M2 and M3 read 345 ps at its far loads, where the estimate leaves out
-# the via stack down to every pin
-export PCS_MAX_FANOUT = 64
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route

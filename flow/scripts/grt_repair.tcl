@@ -3,7 +3,6 @@
 # over 800 passes without gaining, and an iteration limit does not bound hold repair, so it gets a
 # buffer budget, and running out of it is reported and not fatal
 estimate_parasitics -global_routing
-set_max_fanout $::env(PCS_MAX_FANOUT) [current_design]
 repair_design -max_wire_length $::env(PCS_MAX_WIRE_LENGTH) -slew_margin $::env(PCS_GRT_SLEW_MARGIN) -verbose
 global_route -start_incremental
 detailed_placement
@@ -17,5 +16,13 @@ if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buff
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_timing.rpt
+
+# design rules once more on the routes as they now stand, because the incremental routes and the
+# hold buffers moved some nets above the margin after the first pass
+estimate_parasitics -global_routing
+repair_design -max_wire_length $::env(PCS_MAX_WIRE_LENGTH) -slew_margin $::env(PCS_GRT_SLEW_MARGIN) -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_post_repair_final.rpt
 
 source $::env(PROJECT_DIR)/flow/scripts/post_global_route.tcl
