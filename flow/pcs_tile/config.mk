@@ -89,10 +89,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(LANE_DIR)/views/pcs_lane_fast.lib
 export ADDITIONAL_LIBS = $(LANE_DIR)/views/pcs_lane_slow.lib $(SRAM_LIB)
 endif
 # hold buffers on extracted parasitics; any added cell sends the whole tile through detailed routing
-# again, which moved repaired input-port paths by up to 12.8 ps, so shift mode, where the transmit ports
-# meet skid registers on late leaves, repairs to a wider margin
-export PCS_ECO_HOLD_MARGIN = 10
-export PCS_ECO_SHIFT_HOLD_MARGIN = 20
+# again, which moved repaired input-port paths by up to 12.8 ps, so in shift mode, where the transmit
+# ports meet skid registers on late leaves, those ports get 15 ps more (flow/scripts/eco_tile.tcl); a
+# 20 ps margin everywhere stalled at 7.1 ps on a scan input that setup squeezes
+export PCS_ECO_HOLD_MARGIN = 5
+export PCS_ECO_PORT_MARGIN = 15
 export PCS_ECO_BUFFER_PERCENT = 2
 
 # final: the lane's routed layout goes into the tile's; the SRAM model has no layout

@@ -115,6 +115,7 @@ case $stage in
     inputs=($build/route.odb $build/route.sdc $mode_sdc flow/scripts/eco.tcl flow/scripts/pre_global_route.tcl)
     orfs+=(NUM_CORES=8)
     if [ "$level" = pcs_tile ]; then
+      inputs+=(flow/scripts/eco_tile.tcl)
       # from the ECO on, the tile times the lanes by the routed lane's views, whose clock-to-output is
       # 25 to 48 ps shorter than that of the views from the lane's tree stage
       orfs+=(PCS_LANE_VIEWS=1)
@@ -253,20 +254,19 @@ case $stage in
     # hold repair in each mode on extracted parasitics, then the whole design routed again
     rm -f "$build"/eco*.odb "$build"/eco*.spef "$build"/eco_*.rpt
     eco() {
-      PCS_ECO_STEP=$1 PCS_DB=$PWD/$build/$2 PCS_OUT=$PWD/$build/$3 PCS_SPEF=$PWD/$build/$4 "${orfs[@]}" "${@:6}" \
-        RUN_SCRIPT=$PWD/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$1$5 run
+      PCS_ECO_STEP=$1 PCS_DB=$PWD/$build/$2 PCS_OUT=$PWD/$build/$3 PCS_SPEF=$PWD/$build/$4 "${orfs[@]}" \
+        RUN_SCRIPT=$PWD/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$1$5 "${@:6}" run
     }
     logs=$work/logs/asap7/$level/base
     added() {
       cat "$logs/5_4_eco_shift$1.log" "$logs/5_4_eco_func$1.log" | awk '/FLW-0950/ {sum += $(NF - 1); found++} END {print (found == 2 ? sum : "missing")}'
     }
-    shift_margin=()
+    shift_script=()
     if [ "$level" = pcs_tile ]; then
-      shift_margin=(PCS_ECO_HOLD_MARGIN=$(make -s -f "$FLOW_HOME/Makefile" DESIGN_CONFIG="$PWD/$config" WORK_HOME=/tmp \
-        print-PCS_ECO_SHIFT_HOLD_MARGIN | sed 's/^PCS_ECO_SHIFT_HOLD_MARGIN: //'))
+      shift_script=(RUN_SCRIPT=$PWD/flow/scripts/eco_tile.tcl)
     fi
     eco extract route.odb eco_extract.odb eco.spef ""
-    eco shift eco_extract.odb eco_shift.odb eco.spef "" "${shift_margin[@]}"
+    eco shift eco_extract.odb eco_shift.odb eco.spef "" "${shift_script[@]}"
     eco func eco_shift.odb eco_func.odb eco.spef ""
     added=$(added "")
     echo "eco: $added cells added"
