@@ -12,14 +12,14 @@ Outline
 ===================  ==================================================
 item                 routed tile
 ===================  ==================================================
-macro                621.672 by 173.415 um (3.6:1), 107,810 um2
+macro                621.672 by 171.255 um (3.6:1), 106,464 um2
 lane partition       69.899 by 99.435 um, lane 0 at the west end, 8 um channels
-top strip            66.2 um high, across the whole width
+top strip            64.2 um high, across the whole width
 routing layers       M1 to M7 in the macro, M1 to M6 inside a lane
 ===================  ==================================================
 
 These sizes come from the routed tile and its whole sign-off run (run record
-Tile to GDS and sign-off). The strip follows the top's cell count, so it can
+Tile closure). The strip follows the top's cell count, so it can
 still move if the top changes.
 M8 and above are not used inside the macro.
 
@@ -203,8 +203,8 @@ counts from the feed points and is shared as 2% for the macro grid and 1%
 inside a lane.
 
 Each of the twelve SRAMs (four banks of three) is taken as 0.5 mW. The tile's
-sign-off run puts the macro at 165.99 mW, with each lane at the 12.17 mW of its
-own run (run record Tile to GDS and sign-off); glitch power is left out. The
+sign-off run puts the macro at 166.62 mW, with each lane at the 12.17 mW of its
+own run (run record Tile closure); glitch power is left out. The
 decoder's clock is gated while it is idle.
 
 Scan
@@ -259,11 +259,10 @@ Status
 
 Both levels are routed, and the views above are built from the routed
 results. The lane's whole sign-off run passes. The tile's whole run does not
-pass yet: shift hold at four input-port endpoints (-7.8 ps), data slew on 108
-pins, clock slew on 92 clock pins and a core_clk port skew 0.95 ps over its
-limit stand open (run record Tile to GDS and sign-off). The tile's power is
-165.99 mW with each lane at 12.17 mW, and its static IR drop is 1.89% on VDD,
-with the supply taken at the macro's M7 pins. Every reset input must be held
+pass yet: one functional path from the transmit port ltx_valid5 misses setup
+at SS by 17.9 ps (run record Tile closure). The tile's power is 166.62 mW
+with each lane at 12.17 mW, and its static IR drop is 1.89% on VDD and 1.34%
+on VSS, with the supply taken at the macro's M7 pins. Every reset input must be held
 for at least 16 ns, and the SerDes-to-port receive delay is 25.3 to 26.4 ns
 (both in Diadem-PCS specification). Still open for integration:
 
