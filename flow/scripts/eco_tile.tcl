@@ -1,4 +1,4 @@
-# the tile's shift-mode hold repair on the routed database: as in eco.tcl, with the transmit input
+# the tile's shift-mode hold repair on the routed database: as in eco.tcl, with the transmit data
 # ports held to a wider margin than the rest, because the full detailed route after the repair moved
 # those port-to-skid paths by up to 12.8 ps, and a wider margin everywhere stalls on endpoints that
 # setup squeezes
@@ -16,8 +16,10 @@ read_sdc $::env(PROJECT_DIR)/constraints/pcs_tile_shift.sdc
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 
-# repair only: the transmit ports' hold is taken as if their data came earlier by the extra margin
-set_input_delay {*}[at_mean_arrival scan_clk] -min -$::env(PCS_ECO_PORT_MARGIN) [get_ports -filter "direction == input" ltx_*]
+# repair only: the transmit data ports' hold is taken as if their data came earlier by the extra margin;
+# ltx_valid is left out, because its paths through the relay's valid logic have little setup to spare in
+# func mode, which this session does not time
+set_input_delay {*}[at_mean_arrival scan_clk] -min -$::env(PCS_ECO_PORT_MARGIN) [get_ports {ltx_data* ltx_prim*}]
 set_propagated_clock [all_clocks]
 proc slacks {} {
   return [format "setup %.1f ps, hold %.1f ps" [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::worst_slack_cmd min] * 1e12}]]

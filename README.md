@@ -111,7 +111,9 @@ the closure run with the files of `5df4dd5`.
   timing of the tile with its lanes. The ECO's shift-mode hold repair gives
   the transmit ports 15 ps of extra margin and put two hold buffers on that
   port, and the shift-mode session cannot see func setup. It stands in
-  `signoff/pending`.
+  `signoff/pending`. In the commits after `ff88539` the ECO gives the extra
+  margin to the data ports alone; that change has not been through a
+  sign-off run.
 - The placement regions that the floorplan makes (the cells on each SRAM's
   pins, and each transmit relay's lane-side registers above its lane) are not
   honoured by the flow's global placement. The SRAMs face their logic because
