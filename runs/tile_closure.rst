@@ -252,9 +252,9 @@ Results
   FAIL  clocks       13 of 15 items passed
   SIGNOFF FAIL pcs_tile (not signed off): 26 passed; failed: slack, clocks, electrical
 
-Five of the six failing items are pending rows with nothing left under them
+Four of the five failing items are pending rows with nothing left under them
 (shift hold, data slew, clock slew, port skew), which the tool asks to remove,
-and they are removed. The one true miss is func setup at SS, -17.9 ps at
+and they are removed, with the project's row for SRAM orientation. The one true miss is func setup at SS, -17.9 ps at
 ``u_tx_relay5.skid_payload[2]``, now the only tile row in ``signoff/pending``.
 DRC (1,688 s), LVS, routing, gatesim 24 of 24, equivalence, power and IR
 pass.

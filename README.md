@@ -26,9 +26,10 @@ unless a row names another run.
   and closed four classes of the first pass: clock slew, core_clk port skew,
   data slew and shift hold now pass, and every SRAM faces its logic (run
   record Tile closure). Its whole run ended `SIGNOFF FAIL pcs_tile` on one true
-  miss, func setup at SS of -17.9 ps at one transmit port path, and on five
-  pending rows that nothing failed under any more; those rows are removed, so
-  `signoff/pending` holds the setup miss and the matching flat-timing miss.
+  miss, func setup at SS of -17.9 ps at one transmit port path, and on four
+  pending rows that nothing failed under any more; those rows are removed, as
+  is the project's SRAM row, so `signoff/pending` holds the setup miss and the
+  matching flat-timing miss.
 - `make signoff` was not run as one command on these files. Its parts ran on
   the warm build cache: the lane's and the tile's whole runs, the project's
   checks (all pass but flat timing, func setup -26.3 ps at SS), every planted
