@@ -284,6 +284,23 @@ lane's views were not rebuilt: the abstract written from the final lane has
 its blockage 11 nm further west than the tree-stage abstract that the tile was
 placed and routed against, which no check flags.
 
+A check-only run with the updated pending list (``signoff run --only
+slack,clocks,electrical``) ended ``PASS electrical 13 of 13``, ``PASS clocks
+13 of 13`` and ``OPEN slack 41 of 42``.
+
+The ECO was started once more with the extra shift margin on the data ports
+alone (``ltx_data`` and ``ltx_prim``, files of ``6a6a425``). On the extracted
+routed tile its repairs read::
+
+  shift before: setup 634.3 ps, hold -38.1 ps
+  shift after:  hold 5.0 ps, 618 cells added
+  func before:  setup 13.3 ps, hold -14.5 ps
+  func after:   hold 5.0 ps, 7 cells added
+
+so func setup stays at +13.3 ps where the first attempt left -16.3 ps. Its
+detailed route, the re-extracted check and a sign-off run had not finished
+when the session ended, so none of this run's figures stand in the tables.
+
 What is open: the func setup miss at one transmit port path, which the next
 run takes out by giving the extra shift margin only to ports whose paths have
 setup to spare (the data ports) or by repairing both modes in one session;

@@ -113,8 +113,9 @@ the closure run with the files of `5df4dd5`.
   the transmit ports 15 ps of extra margin and put two hold buffers on that
   port, and the shift-mode session cannot see func setup. It stands in
   `signoff/pending`. In the commits after `ff88539` the ECO gives the extra
-  margin to the data ports alone; that change has not been through a
-  sign-off run.
+  margin to the data ports alone; on the extracted routed tile that ECO's
+  repairs leave func setup at +13.3 ps, but its reroute and a sign-off run
+  were not finished (run record Tile closure).
 - The placement regions that the floorplan makes (the cells on each SRAM's
   pins, and each transmit relay's lane-side registers above its lane) are not
   honoured by the flow's global placement. The SRAMs face their logic because
