@@ -148,7 +148,9 @@ case $stage in
     ;;
 esac
 
-# stage fingerprint
+# stage fingerprint, written to a file of this process's own and then moved into place, since two
+# makes that run side by side check the same earlier stages
+fingerprint=$(mktemp "$build/$stage.inputs.XXXXXX")
 {
   printf '%s\n' "${orfs[@]}"
   openroad -version
@@ -160,8 +162,9 @@ esac
     config_through "$section"
   fi
   sha256sum "${inputs[@]}"
-} > "$build/$stage.inputs"
-hash=$(sha256sum < "$build/$stage.inputs" | cut -d' ' -f1)
+} > "$fingerprint"
+hash=$(sha256sum < "$fingerprint" | cut -d' ' -f1)
+mv "$fingerprint" "$build/$stage.inputs"
 
 if [ -f "$build/$stage.hash" ] && [ "$(cat "$build/$stage.hash")" = "$hash" ]; then
   echo "$level $stage is up to date"

@@ -112,10 +112,12 @@ the closure run with the files of `5df4dd5`.
   timing of the tile with its lanes. The ECO's shift-mode hold repair gives
   the transmit ports 15 ps of extra margin and put two hold buffers on that
   port, and the shift-mode session cannot see func setup. It stands in
-  `signoff/pending`. In the commits after `ff88539` the ECO gives the extra
-  margin to the data ports alone; on the extracted routed tile that ECO's
-  repairs leave func setup at +13.3 ps, but its reroute and a sign-off run
-  were not finished (run record Tile closure).
+  `signoff/pending` up to `8fa1222`. In the commits after `ff88539` the ECO
+  gives the extra margin to the data ports alone; on the extracted routed tile
+  that ECO's repairs leave func setup at +13.3 ps, but its reroute and a
+  sign-off run were not finished (run record Tile closure). The pending list
+  is empty from the commit that starts the release run on, so that this ECO
+  is judged there: a miss of that run is a failure, not a pending item.
 - The placement regions that the floorplan makes (the cells on each SRAM's
   pins, and each transmit relay's lane-side registers above its lane) are not
   honoured by the flow's global placement. The SRAMs face their logic because
@@ -140,7 +142,7 @@ which is the project's sign-off. Only its `SIGNOFF PASS` is signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage and mutants at both levels, the lane through placement with its layout checks and planted faults, the tile's synthesis, and early sign-off of both levels |
-| `make signoff` | both levels to GDS from the committed files, the whole sign-off run of the lane and then the tile, the project's own checks with their planted faults, and `make handoff`; the outcome is in `build/signoff/summary.txt` |
+| `make signoff` | both levels to GDS from the committed files (the lane's routing and sign-off runs beside the tile's stages up to detailed routing), for each level a whole sign-off run that renews its rows of `runs/signoff.csv` and a run under the release bars (`--release`, in `build/signoff/release/`), the project's own checks with their planted faults, and `make handoff`; the outcome is in `build/signoff/summary.txt`, with the rows of the record that moved |
 | `make handoff` | the views, constraints, pin order and reports for chip integration, in `build/handoff/` with a manifest |
 | `make pcs_lane-place` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`; `abstract` and `views` for the lane's views) |
 | `make scripts-signoff` | the project's own checks on the built results |
