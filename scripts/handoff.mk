@@ -116,9 +116,16 @@ $(HANDOFF_DIR)/reports/rx_latency.txt:
 	@mkdir -p $(@D)
 	@echo "handoff: $@"; scripts/handoff/rx_latency.py --work $(HANDOFF_WORK)/bench --out $@ $(call handoff_reported,rx_latency)
 
+# how far cfg_clk may stand from core_clk at the tile's pins, one corner a session
+$(HANDOFF_DIR)/reports/clock_alignment_%.txt: $(HANDOFF_DIR)/pcs_tile/pcs_tile_SS.spef $(HANDOFF_DIR)/pcs_tile/pcs_tile_TT.spef \
+  $(HANDOFF_DIR)/pcs_tile/pcs_tile_FF.spef build/pcs_tile/6_final.odb
+	@mkdir -p $(@D)
+	@echo "handoff: $@"; scripts/handoff/clock_alignment.tcl --corner $* --spef $(HANDOFF_DIR)/pcs_tile/pcs_tile_$(handoff_code_$*).spef \
+	  --out $@ $(call handoff_reported,clock_alignment_$*)
+
 handoff-items: $(HANDOFF_ITEMS) $(HANDOFF_SDC) $(HANDOFF_DIR)/constraints/clock_arrival.txt $(HANDOFF_DIR)/constraints/readback.txt \
   $(HANDOFF_DIR)/pins/pcs_tile_pins.txt $(HANDOFF_DIR)/pins/pin_order.txt $(HANDOFF_DIR)/reports/gray_buses_slow.txt $(HANDOFF_DIR)/reports/gray_buses_fast.txt \
-  $(HANDOFF_DIR)/reports/rx_latency.txt
+  $(HANDOFF_DIR)/reports/rx_latency.txt $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/reports/clock_alignment_$(corner).txt)
 
 # each check must fail on a deliberate bad input, and for the planted reason
 HANDOFF_FAULTS ?= /var/cache/diadem-pcs/scratch/handoff/faults
@@ -135,7 +142,7 @@ define handoff_expect_failure
 endef
 
 HANDOFF_FAULT_CHECKS = handoff-fault-pin-order handoff-fault-manifest-empty handoff-fault-manifest-missing \
-  handoff-fault-readback-reference handoff-fault-readback-delay handoff-fault-rx-overflow
+  handoff-fault-readback-reference handoff-fault-readback-delay handoff-fault-rx-overflow handoff-fault-clock-alignment
 
 .PHONY: $(HANDOFF_FAULT_CHECKS)
 
@@ -192,3 +199,8 @@ handoff-fault-rx-overflow:
 	  sed -i 's/^\(HANDOFF buffer rx lane 5 .* overflow\) 0 /\1 1 /' $(HANDOFF_FAULTS)/bench/run_ppm_fast_-2_400_ppm.log
 	$(call handoff_expect_failure,scripts/handoff/rx_latency.py --runs $(HANDOFF_FAULTS)/bench \
 	  --work $(HANDOFF_FAULTS)/bench --out $(HANDOFF_FAULTS)/rx_latency.txt,lane 5 rx buffer: 1 overflows,rx_overflow)
+
+# cfg_clk's setup uncertainty raised past what its paths from core_clk have to spare
+handoff-fault-clock-alignment:
+	$(call handoff_expect_failure,scripts/handoff/clock_alignment.tcl --corner slow --spef $(HANDOFF_DIR)/pcs_tile/pcs_tile_SS.spef \
+	  --sdc tests/faults/clock_alignment_uncertainty.sdc --out $(HANDOFF_FAULTS)/clock_alignment.txt,the aligned clocks already miss at slow,clock_alignment)

@@ -29,12 +29,14 @@ def expected_items():
     items["reports/gray_buses_slow.txt"] = ("pcs_tile flat", None, None)
     items["reports/gray_buses_fast.txt"] = ("pcs_tile flat", None, None)
     items["reports/rx_latency.txt"] = ("pcs_tile", None, None)
+    for corner in CORNERS:
+        items[f"reports/clock_alignment_{corner}.txt"] = ("pcs_tile", None, None)
     return items
 
 
 # reports whose last verdict line must be a PASS
 VERDICTS = ["constraints/clock_arrival.txt", "constraints/readback.txt", "pins/pin_order.txt", "reports/gray_buses_slow.txt",
-            "reports/gray_buses_fast.txt", "reports/rx_latency.txt"]
+            "reports/gray_buses_fast.txt", "reports/rx_latency.txt"] + [f"reports/clock_alignment_{corner}.txt" for corner in CORNERS]
 
 
 def git(*words):
