@@ -3,10 +3,15 @@ Diadem-PCS design review
 
 The plan of Diadem-PCS was reviewed twice before design work began. Both
 reviews worked concrete cases through the plan on paper, and nothing was
-simulated or built. Every finding below was fixed in the plan, which is now the
-specification, and no requirement was eased to close one. The last column names
-the testbench run or signoff check that covers the fix. None of these had been
-run when the findings were closed.
+simulated or built at the time. Every finding below was fixed in the plan,
+which is now the specification, and no requirement was eased to close one.
+
+The last column names the testbench test or check that covers the fix and its
+result in the release run (run record Release 1.0). A test named there ran in
+the whole sign-off runs of both levels: at RTL (``bench``), and at gate level
+on the synthesized and on the final netlist from four initial states
+(``gatesim``). Every one of the twelve tests passed in all three forms at both
+levels. The findings that rest on layout name the check and its figure.
 
 First review
 ------------
@@ -19,7 +24,7 @@ First review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, and result
    * - 1
      - On an idle line, packet lock can settle at a wrong bit offset that
        codeword lock never leaves. About 37 of the 149 wrong offsets carry
@@ -31,7 +36,7 @@ First review
        phases have failed. Packet lock is then dropped and the offset slips by
        one bit. With codeword lock, 16 nonzero syndromes in a row drop both
        locks.
-     - ``bringup_idle``
+     - ``bringup_idle``: passes
    * - 2
      - With bank reads issued at grant, the staged codeword is overwritten at
        line rate. Codeword n is staged in cycles 5 to 7 but released in cycles
@@ -41,7 +46,9 @@ First review
        offsets just before release, and a read always wins its slot. A write
        that meets a read waits in a one-entry buffer for at most two slots.
        Each lane stages one codeword.
-     - ``workload`` (all lanes at line rate), ``ppm_fast``
+     - ``workload`` (all lanes at line rate) and ``ppm_fast``: pass, with
+       1,198.3 packets and 4,800 dwords per 1,000 cycles and no buffer
+       overflow
    * - 3
      - The 500 ps output budget of the link ports was read against the full
        core_clk insertion. Insertion (550 ps) and clock-to-Q (72 ps) alone
@@ -52,8 +59,9 @@ First review
        and every port register must be within 30 ps of that mean. The core_clk
        insertion is split as 250 ps of tile trunk, 250 ps inside a lane and
        500 ps to the top's registers.
-     - Tile signoff timing (port budgets, port register skew) and the flat
-       clock skew check
+     - Tile sign-off timing of the port budgets, and its port register skew
+       (``clocks:port_skew``): pass; the project's clock-tree check of
+       core_clk skew over the nine blocks at SS and FF: passes
    * - 4
      - The top strip was too low for the wires crossing its center. About 864
        wires cross the cut beside the decoder, and with a 35 um strip and an
@@ -62,7 +70,9 @@ First review
      - The strip height is set by the worst cut at about 55% track use with no
        SRAM on it, which gives about 50 um. The banks stand clear of the center
        cut and the die is near 566 by 144 um.
-     - Tile global route with zero overflow, and its congestion map
+     - Tile global route: 0 overflow. The strip came out at 64.2 um and the
+       die at 621.7 by 171.3 um, since the top grew past its plan (run
+       record Tile closure)
    * - 5
      - A lane disabled by closing its clock gates, with synchronous resets
        behind them, freezes its outputs and is never reset.
@@ -71,7 +81,7 @@ First review
        that domain's reset. The resets are asserted before the gates close and
        held for 8 cycles of each clock after they open. The top masks the
        lane's valid and ready with its own copy of the enable.
-     - ``lane_enable``
+     - ``lane_enable``: passes
    * - 6
      - A transmit reset between the two packets of a codeword misframes the
        lane. With one packet per buffer entry, packet B lands in slot 0 after
@@ -79,13 +89,13 @@ First review
      - serious
      - A transmit buffer entry holds a whole codeword and is written in one
        cycle. A tx reset flushes the whole transmit path.
-     - ``reset_tx``
+     - ``reset_tx``: passes
    * - 7
      - Error counters on cfg_clk miss events that last one core cycle, about
        half of them.
      - moderate
      - The counters run on core_clk and are read synchronously from cfg_clk.
-     - ``line_errors``, ``axi_collide``
+     - ``line_errors`` and ``axi_collide``: pass
    * - 8
      - The receive latency could not be observed by the testbench and was not
        constant to the cycle.
@@ -94,15 +104,18 @@ First review
        read to port), read over AXI4-Lite. The constant delay is claimed for
        the FEC part only. The SerDes-to-port delay follows the rx_clk phase,
        and the specification states its range (25.3 to 26.4 ns).
-     - Every testbench run (figure ``rx_latency_cycles`` and the
-       SerDes-to-port check)
+     - Every testbench run: ``bench_rx_latency_cycles`` 22, SerDes to port
+       25.334 to 26.336 ns; the hand-off's receive latency report gives 22
+       cycles on every lane at each far-end offset
    * - 9
      - The plan allowed 17,000 top instances, while the listed units need about
        20,000 before repeaters and hold buffers.
      - moderate
      - The top is estimated again unit by unit at the first synthesis. Nothing
        is padded and no function is cut.
-     - Cell report of the first synthesis, in the run records
+     - Cell report of the first synthesis (run record First synthesis): the
+       top has 50,534 cells at synthesis, and the specification's size
+       section gives the estimate by unit
    * - 10
      - The rx insertion target of 150 ps contradicted the 350 ps of the clock
        table and would not have removed the hold fix. The 60 ps input hold
@@ -111,7 +124,8 @@ First review
      - The rx and tx insertion is 200 to 350 ps. The 30 SerDes receive inputs
        get delay cells of about the insertion, checked at the fast corner.
        Setup has about 1.1 ns of room at the slow corner.
-     - Tile signoff hold at the fast corner on ``sd_rx_data``
+     - Lane sign-off hold at FF, which times the ``sd_rx_data`` inputs with
+       the rest: passes
    * - 11
      - If the link layer stops after an odd number of packets, the lone packet
        can wait in the packer without bound.
@@ -119,7 +133,7 @@ First review
      - When the transmit buffer is empty and the packer holds a complete
        packet and no dword of the next, the packet is paired with an idle
        packet and sent.
-     - ``odd_stop``
+     - ``odd_stop``: passes
 
 Second review
 -------------
@@ -132,7 +146,7 @@ Second review
      - Failing case
      - Severity
      - Fix
-     - Covered by
+     - Covered by, and result
    * - 12
      - A tx reset or a lane disable inside a group of four misaligns every
        later transmit packet. The packer starts counting again while the link
@@ -142,7 +156,7 @@ Second review
        keeps the count through a tx reset or a disable. Once the lane's
        transmit path is flushed, the relay is flushed too and the dwords that
        complete the interrupted group are discarded.
-     - ``reset_tx``, ``lane_enable``
+     - ``reset_tx`` and ``lane_enable``: pass
    * - 13
      - The uncorrectable test compared the root count with the degree of
        Lambda and passed some corrupt codewords as good. A four-symbol error
@@ -153,7 +167,7 @@ Second review
      - A codeword is uncorrectable when the root count differs from the
        Berlekamp-Massey register length, or that length exceeds 2. Both
        syndrome patterns are directed tests.
-     - ``line_errors`` and the reference model's tests
+     - ``line_errors`` and the reference model's tests (``make ci``): pass
    * - 14
      - The asynchronous assertion of a reset reached the data inputs of
        running flops with synchronous reset. A reset falling just before a
@@ -163,8 +177,9 @@ Second review
      - The output of every reset synchronizer passes two more flops without
        asynchronous clear before it reaches a functional flop or a clock-gate
        enable. Assertion is then synchronous as well as release.
-     - Signoff crossing check of the reset scheme (synchronizer structure) and
-       the reset runs. RTL simulation cannot show the hazard itself.
+     - Sign-off crossing check of the reset scheme (synchronizer structure)
+       at both levels, the four reset tests and the project's four-state
+       reset simulation: pass. RTL simulation cannot show the hazard itself.
    * - 15
      - A core reset on its own withdrew a pending AXI4-Lite response, with
        RVALID falling before the handshake.
@@ -172,7 +187,7 @@ Second review
      - A core reset lowers only AWREADY, WREADY and ARREADY. RVALID and BVALID
        stay high with their payload until accepted, and a request that the
        reset interrupted is answered with SLVERR.
-     - ``reset_core``
+     - ``reset_core``: passes
    * - 16
      - Nothing kept an unlocked lane from delivering noise as good packets.
        Random syndromes give about 31,000 false corrections a second, a
@@ -181,7 +196,7 @@ Second review
      - A lane sends packets and syndromes only while codeword lock is held,
        starting at a codeword boundary.
      - ``bringup_idle`` (a lane enabled with random SerDes data delivers
-       nothing)
+       nothing): passes
 
 Finding 16 is rated serious because packets built from noise reach the link
 layer as good data.

@@ -149,6 +149,20 @@ if {[catch {
     return $blocks
   }
 
+  # a hardened lane's pin in the flat netlist: the earliest arrival at the loads of its net in the lane
+  proc nearest_load_arrival {net clock} {
+    set first ""
+    foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
+      if {[get_property $pin direction] eq "input" && [llength [$pin vertices]]} {
+        set time [arrival $pin $clock]
+        if {$time ne "" && ($first eq "" || $time < $first)} {
+          set first $time
+        }
+      }
+    }
+    return $first
+  }
+
   proc span {times} {
     set sorted [lsort -real $times]
     return [list [llength $sorted] [lindex $sorted 0] [lindex $sorted end]]
@@ -193,6 +207,21 @@ if {[catch {
     puts [format "core_clk in the lane: insertion %.1f ps, skew %.1f ps (judged over the nine blocks at the tile)" $high $skew]
   }
 
+  # the trunk: core_clk at each lane's pin, taken at the nearest loads of its net in the lane, and what
+  # the lane adds from there to its latest register
+  if {$level eq "pcs_tile"} {
+    puts [format "%-9s %-9s %9s %9s" clock block "pin (ps)" "in lane"]
+    foreach lane {0 1 2 3 4 5 6 7} {
+      set pin_arrival [nearest_load_arrival u_lane$lane/core_clk core_clk]
+      if {$pin_arrival eq "" || ![dict exists $blocks u_lane$lane]} {
+        lappend problems "core_clk has no arrival at the pin of u_lane$lane"
+        continue
+      }
+      lassign [span [dict get $blocks u_lane$lane]] count low high
+      puts [format "%-9s %-9s %9.1f %9.1f" core_clk u_lane$lane $pin_arrival [expr {$high - $pin_arrival}]]
+    }
+  }
+
   # serdes clocks from each lane's pin
   puts [format "%-9s %-9s %9s %9s %9s %9s" clock block registers "pin (ps)" "insertion" "skew"]
   set lanes [expr {$level eq "pcs_tile" ? {0 1 2 3 4 5 6 7} : {""}}]
@@ -206,15 +235,7 @@ if {[catch {
       if {$lane eq ""} {
         set pin_arrival [arrival [sta::find_pin ${side}_clk] $clock]
       } else {
-        set pin_arrival ""
-        foreach pin [get_pins -quiet -of_objects [get_nets $net]] {
-          if {[get_property $pin direction] eq "input" && [llength [$pin vertices]]} {
-            set time [arrival $pin $clock]
-            if {$time ne "" && ($pin_arrival eq "" || $time < $pin_arrival)} {
-              set pin_arrival $time
-            }
-          }
-        }
+        set pin_arrival [nearest_load_arrival $net $clock]
       }
       set times {}
       set lane_blocks [sinks $clock]
