@@ -16,7 +16,7 @@ set options [parse_options {
   --tile-netlist build/pcs_tile/6_final.v --tile-spef build/pcs_tile/6_final.spef
   --lane-netlist build/pcs_lane/6_final.v --lane-spef build/pcs_lane/6_final.spef
   --estimate 0 --tile-db build/pcs_tile/place.odb --lane-db build/pcs_lane/place.odb
-  --lane-lib build/pcs_lane/pcs_lane_slow.lib --work build/scripts/flat_timing
+  --lane-lib build/pcs_lane/pcs_lane_slow.lib --work build/scripts/flat_timing --port-db build/pcs_tile/6_final.odb
 } {--estimate}]
 set keys {--lane-netlist --lane-spef --tile-netlist --tile-spef --func-sdc --shift-sdc --lane-sdc}
 
@@ -38,6 +38,29 @@ if {[dict get $options --mode] eq "" && [dict get $options --corner] eq ""} {
       set words [list --mode $mode --corner $corner]
       foreach key $keys {
         lappend words $key [corner_file [dict get $options $key] $corner]
+      }
+
+      # Port budgets count from the mean clock arrival at the tile's own registers, as the tile's sign-off
+      # takes it with each lane a macro. In the flat netlist that mean would take in every lane register
+      # too, so a session of the routed tile alone writes the port delays with that arrival resolved to
+      # numbers (the hand-off's constraints script), and the flat session reads them.
+      if {![dict get $options --estimate]} {
+        set ports [dict get $options --work]/ports/pcs_tile_${mode}_$corner.sdc
+        file mkdir [file dirname $ports]
+        set resolve [list [file join [file dirname $script] handoff constraints.tcl] --level pcs_tile --mode $mode \
+          --corner $corner --db [dict get $options --port-db] --spef [corner_file [dict get $options --tile-spef] $corner] \
+          --sdc [dict get $options --$mode-sdc] --out $ports --work [file dirname $ports]]
+        set status [catch {exec {*}$resolve 2>@1} output]
+        set log [file rootname $ports].log
+        set handle [open $log w]
+        puts $handle $output
+        close $handle
+        if {$status || ![regexp -line {^PASS constraints$} $output] || ![file isfile $ports]} {
+          lappend rows [list $mode $corner - - - - - -]
+          lappend failures "$mode $corner: the tile's port delays could not be resolved, see $log"
+          continue
+        }
+        lappend words --$mode-sdc $ports
       }
       if {[dict get $options --estimate]} {
         lappend words --estimate
@@ -76,6 +99,11 @@ if {[dict get $options --mode] eq "" && [dict get $options --corner] eq ""} {
   }
   if {[dict get $options --lane-sdc] ne "none"} {
     puts "note: crossing exceptions of [dict get $options --lane-sdc] applied inside each lane"
+  }
+  if {[dict get $options --estimate]} {
+    puts "note: port delays count from the mean clock arrival over every register of the flat tile, lanes included"
+  } else {
+    puts "note: port delays count from the mean clock arrival at the tile's own registers, resolved on [dict get $options --port-db]"
   }
   foreach note $notes {
     puts $note

@@ -21,7 +21,7 @@ SCRIPT_CHECKS = scripts-scan-shift-lane scripts-scan-shift-tile scripts-reset-si
   scripts-utilization-tile scripts-clock-tree scripts-flat-timing
 FAULT_CHECKS = faults-scan-shift-rx-mux faults-scan-shift-no-lockup faults-reset-sim faults-gray-buses \
   faults-gray-buses-parasitics faults-slvt-share faults-utilization faults-utilization-sram faults-clock-tree faults-clock-tree-inverted \
-  faults-clock-tree-parasitics faults-flat-timing
+  faults-clock-tree-parasitics faults-flat-timing faults-flat-timing-routed
 
 .PHONY: signoff scripts-signoff scripts-faults $(SCRIPT_CHECKS) $(FAULT_CHECKS)
 
@@ -93,7 +93,7 @@ scripts-clock-tree:
 
 scripts-flat-timing:
 	scripts/flat_timing.tcl --tile-netlist $(TILE_FINAL_V) --tile-spef $(TILE_SPEF) \
-	  --lane-netlist $(LANE_FINAL_V) --lane-spef $(LANE_SPEF)
+	  --lane-netlist $(LANE_FINAL_V) --lane-spef $(LANE_SPEF) --port-db $(TILE_FINAL_DB)
 
 # each check must fail on its deliberate bad input from tests/faults, and for the planted reason
 FAULT_WORK ?= build/scripts/faults
@@ -169,3 +169,9 @@ faults-clock-tree-parasitics:
 faults-flat-timing:
 	$(call expect_failure,scripts/flat_timing.tcl --estimate --tile-db $(TILE_PLACE_DB) --lane-db $(LANE_PLACE_DB) \
 	  --work $(FAULT_WORK)/flat_timing --modes shift --shift-sdc tests/faults/flat_timing_shift_uncertainty.sdc,flat_timing,shift slow: setup,flat_timing)
+
+# the same bad input on the routed levels, where the tile's port delays are first resolved on the tile alone
+faults-flat-timing-routed:
+	$(call expect_failure,scripts/flat_timing.tcl --tile-netlist $(TILE_FINAL_V) --tile-spef $(TILE_SPEF) \
+	  --lane-netlist $(LANE_FINAL_V) --lane-spef $(LANE_SPEF) --port-db $(TILE_FINAL_DB) \
+	  --work $(FAULT_WORK)/flat_timing_routed --modes shift --shift-sdc tests/faults/flat_timing_shift_uncertainty.sdc,flat_timing,shift slow: setup,flat_timing_routed)
