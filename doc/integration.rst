@@ -18,10 +18,8 @@ top strip            64.2 um high, across the whole width
 routing layers       M1 to M7 in the macro, M1 to M6 inside a lane
 ===================  ==================================================
 
-These sizes come from the routed tile and its whole sign-off run (run record
-Tile closure). The strip follows the top's cell count, so it can
-still move if the top changes.
-M8 and above are not used inside the macro.
+These sizes come from the release run (run record Release 1.0). M8 and above
+are not used inside the macro.
 
 Pins
 ----
@@ -41,9 +39,11 @@ south  per lane, below the lane: ``sd_rx_data<i>``,                    512
        ``rx_rst_n<i>``, ``tx_rst_n<i>``
 =====  ==============================================================  =====
 
-The macro has 2,023 signal pins. In each lane, ``rx_clk<i>`` enters below the
-receive quadrant on the west and ``tx_clk<i>`` below the transmit quadrant on
-the east. Pin layers and exact positions will be fixed at the first floorplan.
+The macro has 2,023 signal pins, all on M5. In each lane, ``rx_clk<i>``
+enters below the receive quadrant on the west and ``tx_clk<i>`` below the
+transmit quadrant on the east. ``make handoff`` writes every pin with its
+edge, layer and position, in edge order (``pins/pcs_tile_pins.txt``), and
+compares the groups with the order above (``pins/pin_order.txt``).
 
 Clocks
 ------
@@ -62,36 +62,45 @@ Clocks
      - north, center
      - 1.0 GHz
      - from the chip, shared with the link layer
-     - at most 600 ps, 100 ps skew over the eight lanes and the top
+     - 230 to 239 ps to the lane pins, 420 to 448 ps to the lanes'
+       registers and 400 to 468 ps to the top's (SS); 155 to 162, 268 to 292
+       and 256 to 318 ps (FF); skew 68.0 ps (SS) over the nine blocks
      - 30 / 10 ps
    * - ``cfg_clk``
      - north, east end
      - 500 MHz
      - core_clk/2, edge-aligned, timed with core_clk
-     - not yet budgeted
+     - 394 to 452 ps at the port registers (SS), 243 to 276 ps (FF)
      - 60 / 10 ps
    * - ``rx_clk<i>``
      - south, lane i
      - 750 MHz, +100 to -2,400 ppm (spread spectrum)
      - recovered by the SerDes, asynchronous
-     - 200 to 350 ps from the pin, 80 ps skew
+     - 29 ps from the macro pin to the lane pin and 188 ps more to the
+       latest register, skew 9.6 ps (SS)
      - 40 / 10 ps
    * - ``tx_clk<i>``
      - south, lane i
      - 750 MHz
      - from the SerDes, asynchronous
-     - 200 to 350 ps from the pin, 80 ps skew
+     - 29 ps from the macro pin to the lane pin and 187 ps more to the
+       latest register, skew 18.9 ps (SS)
      - 40 / 10 ps
    * - ``scan_clk``
      - north, west end
      - 100 MHz
      - shift mode only
-     - replaces every clock at its domain root
+     - replaces every clock at its domain root; 582 to 659 ps at the top's
+       registers (SS)
      - 30 / 10 ps
 
-The periods used at signoff are 1.0 ns for core_clk, 2.0 ns for cfg_clk,
+The periods used at sign-off are 1.0 ns for core_clk, 2.0 ns for cfg_clk,
 1.3332 ns for rx_clk (the +100 ppm end), 1.3333 ns for tx_clk and 10 ns for
-scan_clk.
+scan_clk. The insertion figures are the project's clock-tree check on the
+release run, with the lanes' own netlists and parasitics in the tile (run
+record Release 1.0). The limits are 600 ps of core_clk insertion and 100 ps
+of skew over the nine blocks, and 350 ps and 80 ps for rx_clk and tx_clk
+from the lane pin.
 
 The chip must provide core_clk from a balanced tree that also clocks the link
 layer. The core_clk and cfg_clk ports are timed from the mean arrival of their
@@ -99,11 +108,38 @@ clock at the macro's port registers, and every port register is held within
 30 ps of that mean. The chip tree must therefore be balanced to that point and
 not to the core_clk pin. In the plan, the core_clk insertion is 250 ps of trunk
 to each lane, 250 ps inside a lane and 500 ps to the top's registers, port
-registers included.
+registers included. As built, the trunk to the lane pins is 230 to 239 ps at
+SS.
+
+The mean arrival that the port delays count from, and the register nearest
+it, are written for each level, mode and corner to
+``constraints/clock_arrival.txt`` in the hand-off. For the tile in func mode:
+
+=========  =========  =========  =========
+clock      SS (ps)    TT (ps)    FF (ps)
+=========  =========  =========  =========
+core_clk   395.9      305.7      256.3
+cfg_clk    422.8      318.2      259.3
+=========  =========  =========  =========
 
 cfg_clk must be divided from core_clk outside the macro, with its rising edges
 aligned with core_clk edges at the pins. The two clocks are timed together as
-related clocks, and the macro has no synchronizer between them.
+related clocks, and the macro has no synchronizer between them. cfg_clk may
+arrive at its pin from 45 ps before to 64 ps after core_clk at the core_clk
+pin, on top of the uncertainty in the table above. The bounds are the worst
+paths between the two clocks on the release run (``reports/clock_alignment_*``
+in the hand-off):
+
+==========================  ===========  ===========  ===========
+bound                       SS (ps)      TT (ps)      FF (ps)
+==========================  ===========  ===========  ===========
+cfg_clk early, at most      138.4        80.5         45.2
+cfg_clk late, at most       63.9         87.8         63.9
+==========================  ===========  ===========  ===========
+
+The early bound is set by hold from cfg_clk into ``u_cfg_regs.strobe_seen``,
+and the late bound by hold from core_clk into the AXI4-Lite read data (FF) and
+by setup from cfg_clk into the lane statistics counters (SS).
 
 rx_clk and tx_clk need no relation to any other clock. Every crossing from
 them is synchronized inside the macro. A disabled lane has all three of its
@@ -152,10 +188,10 @@ a new group. After a tx reset or a lane disable it carries on with its own
 group count, and the macro discards the dwords that complete the interrupted
 group.
 
-The minimum reset pulse width has not been specified yet. Until it is, each
-reset must be held with its clocks running long enough for the assertion to
-pass its synchronizer and, for ``core_rst_n``, the registers that carry it to
-the lanes.
+Every reset input must be held asserted for at least 16 ns with its clocks
+running, which covers eight cycles of the slowest clock that it resets
+(Diadem-PCS specification). The reset inputs are timed by a 700 ps maximum
+delay from the pin, and carry no port budget.
 
 Port timing
 -----------
@@ -185,7 +221,12 @@ the pin and is valid 470 ps after it, while ``sd_tx_data<i>`` must be valid
 470 ps before the next tx_clk edge at the pin and stay valid for 60 ps after
 it.
 
-Signoff assumes that every input is driven by a ``BUFx2_ASAP7_75t_L`` and that
+The handed-off constraints (``constraints/pcs_tile_MODE_CORNER.sdc``) hold
+these budgets with the clock arrival added, so that they need no script of
+the sign-off tool's. Each is read back in a session of its own and gives the
+same port slacks as the session that wrote it (``constraints/readback.txt``).
+
+Sign-off assumes that every input is driven by a ``BUFx2_ASAP7_75t_L`` and that
 every output drives 5 fF. A weaker driver or a heavier load must be timed at
 chip level. The reset inputs have no port budget, because they are
 asynchronous. The scan rows hold in functional mode, where the tester keeps
@@ -197,15 +238,27 @@ Power
 -----
 
 The macro's grid is a set of M7 straps over the whole die, joined to the M6
-straps of the lanes. The chip feeds it from M8 straps on a 40 um pitch, and the
-feed points are where these cross the M7 straps. The IR-drop limit of 3%
-counts from the feed points and is shared as 2% for the macro grid and 1%
-inside a lane.
+straps of the lanes. The chip feeds it from M8 straps on a 40 um pitch, and
+the feed points are where these cross the M7 straps: sign-off takes the supply
+at the macro's 58 VDD and 59 VSS pin shapes on M7. The IR-drop limit of 3% a
+rail counts from the feed points, shared as 2% for the macro grid and 1%
+inside a lane. Static drop on the release run:
 
-Each of the twelve SRAMs (four banks of three) is taken as 0.5 mW. The tile's
-sign-off run puts the macro at 166.62 mW, with each lane at the 12.17 mW of its
-own run (run record Tile closure); glitch power is left out. The
-decoder's clock is gated while it is idle.
+=====  =============  ==============  ==========
+rail   tile           lane            summed
+=====  =============  ==============  ==========
+VDD    1.89%          0.25%           2.14%
+VSS    1.34%          0.27%           1.61%
+=====  =============  ==============  ==========
+
+The worst VDD point is the clock trunk buffer ``trunk_sram_7`` beside the
+SRAM strip, and the worst VSS point an SRAM of bank 3. The tile's sign-off
+run puts the macro at 166.6 mW at TT on the workload test, with each lane at
+the 12.17 mW of its own run. Each of the twelve SRAMs (four banks of three) is
+taken as 0.5 mW, because its model has no power figure, so the power and
+every IR-drop figure above are estimates. Glitch power is left out, because
+the activity comes from a run without cell delays. The decoder's clock is
+gated while it is idle.
 
 Scan
 ----
@@ -230,42 +283,49 @@ at 0. The reset synchronizers are not in the chains and are held inactive
 while ``scan_mode`` is 1. A lockup latch stands wherever a chain passes from
 one clock tree to another inside the macro.
 
-The signoff modes are functional and shift only, and capture with scan_clk is
-not timed. Chain lengths in the routed macro: in each lane 1,387 and 1,386
+The sign-off modes are functional and shift only, and capture with scan_clk
+is not timed. Chain lengths in the routed macro: in each lane 1,387 and 1,386
 flops (core), 1,436 (rx) and 355 (tx); in the top 4,698 and 4,698 (core) and
 72 (cfg). The chains of a lane reach the top's scan pins through no flop of
-the top. The flow writes each level's chain order, with every element's
-inversion from its scan input, to ``build/LEVEL/scan_chains.txt``; the top's
-file shows each lane as one element, and the lane's file gives its inside.
+the top. ``make signoff`` shifts every chain of both final netlists and
+writes each level's chain order, with every element's inversion from its scan
+input, to ``build/LEVEL/scan_chains.txt``. The top's file shows each lane as
+one element, and the lane's file gives its inside.
 
 Hand-off views
 --------------
 
-The flow produces the following views of the macro:
+``make handoff`` (run by ``make signoff``) collects the views into
+``build/handoff/`` with a manifest of every file, its size, level, commit and
+run:
 
-===========  =================================================
-view         use
-===========  =================================================
-GDS          layout for chip assembly
-LEF          abstract with outline, pins and routing blockages
-Liberty      timing model for chip-level timing
-netlist      gate-level Verilog for chip simulation and checks
-SPEF         parasitics of the macro for chip-level timing
-SDC          constraints per mode (func and shift)
-===========  =================================================
+===============================  =====================================================
+item                             contents
+===============================  =====================================================
+``pcs_tile/``, ``pcs_lane/``     GDS, LEF abstract, Liberty at the slow, typical and
+                                 fast corners, final netlist, SPEF for SS, TT and FF
+``constraints/``                 SDC per level, mode (func, shift) and corner, with
+                                 the clock arrival that they assume and their readback
+``pins/``                        the tile's pins in edge order, and their order against
+                                 the specification
+``reports/``                     Gray buses of all eight lanes from the flat design,
+                                 receive latency and elastic buffers per lane and
+                                 far-end offset, and the cfg_clk alignment bounds
+===============================  =====================================================
+
+The Liberty views are written one corner a session from an SDC without input
+drivers, because with several corners loaded the fast view would get the slow
+corner's clock-to-output, and a driver on the clock port would be counted into
+every arc. The kit has one set of extraction rules, so the three SPEF files
+of a level are the same extraction, each named for the timing corner that it
+serves.
 
 Status
 ------
 
-Both levels are routed, and the views above are built from the routed
-results. The lane's whole sign-off run passes. The tile's whole run does not
-pass yet: one functional path from the transmit port ltx_valid5 misses setup
-at SS by 17.9 ps (run record Tile closure). The tile's power is 166.62 mW
-with each lane at 12.17 mW, and its static IR drop is 1.89% on VDD and 1.34%
-on VSS, with the supply taken at the macro's M7 pins. Every reset input must be held
-for at least 16 ns, and the SerDes-to-port receive delay is 25.3 to 26.4 ns
-(both in Diadem-PCS specification). Still open for integration:
-
-* the cfg_clk insertion and the tolerance on its alignment with core_clk at
-  the pins
-* the sign-off misses above
+Release 1.0 was built from an empty build folder by one ``make signoff``
+(run record Release 1.0). Both levels end ``SIGNOFF PASS``, and the project's
+own checks pass, flat timing of the tile with its eight lanes included.
+Setup at SS has little margin on the transmit port paths (+3.2 ps from
+``ltx_valid3`` to ``u_tx_relay3``), and hold at FF +2.7 ps. The SerDes-to-port
+receive delay is 25.3 to 26.4 ns (Diadem-PCS specification).

@@ -301,7 +301,60 @@ so func setup stays at +13.3 ps where the first attempt left -16.3 ps. Its
 detailed route, the re-extracted check and a sign-off run had not finished
 when the session ended, so none of this run's figures stand in the tables.
 
-What is open: the func setup miss at one transmit port path, which the next
-run takes out by giving the extra shift margin only to ports whose paths have
-setup to spare (the data ports) or by repairing both modes in one session;
+What was open at that point: the func setup miss at one transmit port path,
 and the regions, which the placer ignores.
+
+The data ports' margin
+----------------------
+
+The next session ran that ECO to the end on the same routed tile
+(``make pcs_tile-final``, files of ``6a6a425``, which change only
+``flow/scripts/eco_tile.tcl`` from ``5df4dd5``). The ECO took 3,410 s and the
+final stage 426 s, with the release run's flow beside them on the machine.
+Its lines::
+
+  shift before: setup 634.3 ps, hold -38.1 ps
+  shift after:  setup 634.3 ps, hold 5.0 ps
+  func before:  setup 13.3 ps, hold -14.5 ps
+  func after:   setup 13.3 ps, hold 5.0 ps
+  eco: 625 cells added
+  detailed route: 16,784, 1,528, 889, 23, 1, 1 and 0 violations
+  re-extracted, shift: setup 635.1 ps, hold 2.0 ps
+  re-extracted, func:  setup 3.3 ps, hold 2.0 ps
+
+A check-only sign-off run on it (``signoff run signoff/pcs_tile.toml --only
+slack,clocks,electrical``, with the pending list empty) ended::
+
+  PASS  electrical   13 of 13 items passed
+  PASS  slack        42 of 42 items passed
+  PASS  clocks       13 of 13 items passed
+
+Func setup at SS is +3.2 ps (``ltx_valid3`` to
+``u_tx_relay3.skid_payload[0]``), and hold is +2.7 ps at FF in both modes.
+The route took 10 ps of the +13.3 ps that the repair left, so this margin is
+thin: the transmit port paths of the relays are the tile's critical setup
+paths, with hold buffers of the shift repair on them.
+
+The project's flat timing first read func setup at SS as -5.9 ps on the same
+path. The difference was the check's own: in the flat netlist the lanes are no
+macros, so the mean clock arrival that the port delays count from took in
+every lane register, and its reference register (in ``u_rs_decoder``) was
+9.1 ps later than the one that the tile's sign-off takes over the tile's own
+registers. The specification counts port budgets from the tile's port
+registers, as sign-off does, so the flat check now resolves the port delays
+on the routed tile alone (the hand-off's constraints script) and reads those
+numbers in the flat session. It then gives func setup +3.2 ps at SS and hold
++2.7 ps at FF, the sign-off figures. A planted fault on the routed levels
+(9.9 ns of scan_clk uncertainty) fails it as planted.
+
+============================  ===========================  ================================
+figure                        closure run (``5df4dd5``)    data ports' margin (``6a6a425``)
+============================  ===========================  ================================
+func setup at SS              -17.9 ps, 1 endpoint         +3.2 ps
+hold at FF, func and shift    +2.2 ps                      +2.7 ps
+ECO cells                     629                          625
+flat timing, func SS setup    -26.3 ps                     +3.2 ps (-5.9 ps with the flat mean)
+============================  ===========================  ================================
+
+The release run rebuilt both levels from an empty build folder with these
+files and gives the whole sign-off (run record Release 1.0).
