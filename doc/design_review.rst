@@ -70,9 +70,9 @@ First review
      - The strip height is set by the worst cut at about 55% track use with no
        SRAM on it, which gives about 50 um. The banks stand clear of the center
        cut and the die is near 566 by 144 um.
-     - Tile global route: 0 overflow. The strip came out at 64.2 um and the
-       die at 621.7 by 171.3 um, since the top grew past its plan (run
-       record Tile closure)
+     - Tile global route: 0 overflow, at most 22.9% of M4's tracks used.
+       The strip came out at 64.2 um and the die at 621.7 by 171.3 um,
+       since the top grew past its plan
    * - 5
      - A lane disabled by closing its clock gates, with synchronous resets
        behind them, freezes its outputs and is never reset.

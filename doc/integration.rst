@@ -62,9 +62,10 @@ Clocks
      - north, center
      - 1.0 GHz
      - from the chip, shared with the link layer
-     - 230 to 239 ps to the lane pins, 420 to 448 ps to the lanes'
-       registers and 400 to 468 ps to the top's (SS); 155 to 162, 268 to 292
-       and 256 to 318 ps (FF); skew 68.0 ps (SS) over the nine blocks
+     - 230 to 239 ps to the lane pins, 420 to 447 ps to the lanes'
+       registers and 399 to 468 ps to the top's (SS); 155 to 162, 268 to 292
+       and 256 to 318 ps (FF); skew 69.0 ps (SS) and 62.2 ps (FF) over the
+       nine blocks
      - 30 / 10 ps
    * - ``cfg_clk``
      - north, east end
