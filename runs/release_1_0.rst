@@ -37,11 +37,12 @@ synthesis  89 s      100 s
 floorplan  114 s     356 s
 placement  266 s     991 s
 tree       117 s     815 s
-views      65 s      n/a
+tree view  65 s      n/a
 global     389 s     2,091 s
 route      1,383 s   2,912 s
 ECO        1,412 s   3,083 s
 final      129 s     437 s
+views      94 s      n/a
 =========  ========  ========
 
 The tile's stages ran slower than on the warm cache (placement 858 s, global
