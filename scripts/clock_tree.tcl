@@ -73,7 +73,7 @@ if {[dict get $options --corner] eq ""} {
   foreach line $summary {
     puts $line
   }
-  finish [lindex $failures 0]
+  finish [join $failures "; "]
 }
 
 set corner [dict get $options --corner]
@@ -259,7 +259,8 @@ if {[catch {
     }
   }
   puts "limits: rx and tx insertion $serdes_insertion_limit ps and skew $serdes_skew_limit ps from the lane pin"
-  finish [lindex $problems 0]
+  # every problem goes into the verdict, so that one does not hide another
+  finish [join $problems "; "]
 } message]} {
   finish "cannot measure the trees: $message"
 }

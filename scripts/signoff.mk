@@ -21,7 +21,7 @@ SCRIPT_CHECKS = scripts-scan-shift-lane scripts-scan-shift-tile scripts-reset-si
   scripts-utilization-tile scripts-clock-tree scripts-flat-timing
 FAULT_CHECKS = faults-scan-shift-rx-mux faults-scan-shift-no-lockup faults-reset-sim faults-gray-buses \
   faults-gray-buses-parasitics faults-slvt-share faults-utilization faults-utilization-sram faults-clock-tree faults-clock-tree-inverted \
-  faults-clock-tree-parasitics faults-flat-timing faults-flat-timing-routed
+  faults-clock-tree-parasitics faults-clock-tree-lane-pin faults-flat-timing faults-flat-timing-routed
 
 .PHONY: signoff scripts-signoff scripts-faults $(SCRIPT_CHECKS) $(FAULT_CHECKS)
 
@@ -165,6 +165,12 @@ faults-clock-tree-parasitics:
 	  || { echo "FAIL $@: the partial parasitics could not be written, see $(FAULT_WORK)/clock_tree_partial.log"; exit 1; }
 	$(call expect_failure,scripts/clock_tree.tcl --level pcs_lane --lane-netlist $(FAULT_WORK)/clock_tree_partial.v \
 	  --lane-spef $(FAULT_WORK)/clock_tree_partial.spef,clock_tree,no or partial parasitics,clock_tree_parasitics)
+
+# the tile's trunk inverted where it drives one lane's clock pin
+faults-clock-tree-lane-pin:
+	$(call expect_failure,scripts/clock_tree.tcl --tile-netlist $(TILE_FINAL_V) --tile-spef $(TILE_SPEF) \
+	  --lane-netlist $(LANE_FINAL_V) --lane-spef $(LANE_SPEF) --work $(FAULT_WORK)/clock_tree_lane_pin \
+	  --sdc tests/faults/clock_tree_lane_pin_inverted.sdc,clock_tree,core_clk has no arrival at the pin of u_lane5,clock_tree_lane_pin)
 
 faults-flat-timing:
 	$(call expect_failure,scripts/flat_timing.tcl --estimate --tile-db $(TILE_PLACE_DB) --lane-db $(LANE_PLACE_DB) \
