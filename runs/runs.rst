@@ -19,12 +19,16 @@ run                                    level       stage reached    WNS (ps)  TN
 `Tile closure`_                        pcs_tile    GDS, ECO         -17.9     -17.9   +2.2        0      0             8,275
 `Release 1.0`_                         pcs_lane    GDS, ECO         0 (+40)   0       +2.2        0      0             3,927
 `Release 1.0`_                         pcs_tile    GDS, ECO         0 (+3)    0       +2.7        0      0             8,275
+`Release 1.0, repeated`_               pcs_lane    GDS, ECO         0 (+40)   0       +2.2        0      0             3,927
+`Release 1.0, repeated`_               pcs_tile    GDS, ECO         0 (+3)    0       +2.0        0      stopped       n/a
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
 levels`_, `Bench and mutants`_, `Lane clock tree and global route`_, `Coverage`_,
 `Lane to GDS and sign-off`_, `Tile clock trees`_, `Tile to GDS and sign-off`_,
-`Tile closure`_ and `Release 1.0`_.
+`Tile closure`_, `Release 1.0`_ and `Release 1.0, repeated`_. The
+repeated tile row gives the ECO's own figures on its re-extracted routes,
+since that run's sign-off of the tile was stopped before its verdict.
 The global-route rows have propagated clocks and global-route parasitics, and
 the GDS rows are the sign-off command's own figures (extracted parasitics,
 worst of every mode and corner).
@@ -38,4 +42,5 @@ worst of every mode and corner).
 .. _Tile clock trees: tile_clock_tree.rst
 .. _Tile to GDS and sign-off: tile_full_pass.rst
 .. _Tile closure: tile_closure.rst
+.. _Release 1.0, repeated: release_1_0_repeat.rst
 .. _Release 1.0: release_1_0.rst

@@ -25,6 +25,14 @@ commit changes only the flat-timing check and its planted fault, which no
 flow stage or sign-off run reads, and the flat-timing check ran after the
 move.
 
+The release was repeated on a second machine of the same kind, from a clean
+clone of `fd26d53` with an empty build folder (run record Release 1.0,
+repeated on a second machine). It rebuilt both levels to GDS with the same
+ECO and the same final file sizes, the lane passed both its sign-off runs
+with the release's figures, and the project's checks on its databases gave
+the release's figures. The flow ran 22 to 64% slower there, so that run was
+stopped during the tile's recording sign-off run, before its verdict.
+
 `signoff/pending` is empty. Setup has little margin on the transmit port
 paths of the tile (+3.2 ps at SS), and hold at FF is +2.7 ps in the tile and
 +2.2 ps in the lane.
@@ -100,7 +108,9 @@ another run record in [runs/](runs/runs.rst).
   355) and the top's cfg chain (72) are each one clock tree, as the chains
   must be, so they cannot be balanced against the others.
 - The project's own checks (`scripts/`), each seen to fail on its planted bad
-  input (`make scripts-faults`), and the flow's own checks with their planted
+  input (`make scripts-faults`, 14 planted faults; the fourteenth, added after
+  the release at `19875ff`, inverts the tile's trunk where it drives a lane's
+  clock pin), and the flow's own checks with their planted
   faults (`make flow-faults`, 8 of 8).
 
 ## Open
@@ -123,6 +133,9 @@ another run record in [runs/](runs/runs.rst).
 - In the release run's checkout there is no copy of the locked limits' source
   to compare with, so its `lock` check is not applicable there; the lock
   check passes in the development checkout.
+- The repeat of the release on a second machine did not reach the tile's
+  sign-off verdict, its run under the release bars or `make handoff` before
+  it was stopped; Release 1.0's own run stands for them.
 - The SRAMs' power is taken as 0.5 mW each, because their model has none, so
   power and IR drop are estimates.
 
