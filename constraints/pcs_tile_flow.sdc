@@ -13,3 +13,12 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 
 # the clock muxes pass either scan_clk or the functional clocks, never both at once
 set_clock_groups -physically_exclusive -group scan_clk -group [get_clocks {core_clk cfg_clk rx_clk* tx_clk*}]
+
+# shift mode's port budgets against scan_clk as well, so that the hold repair after the tree and at
+# global route also holds the port paths of shift mode, and the routed tile needs no repair of its own
+set scan [at_mean_arrival scan_clk]
+set inputs [get_ports -filter "direction == input" {ltx_* s_axi_* sd_rx_data* scan_in*}]
+set_input_delay {*}$scan -max 3000 -add_delay $inputs
+set_input_delay {*}$scan -min 0 -add_delay $inputs
+set_output_delay {*}$scan -max 3000 -add_delay [all_outputs]
+set_output_delay {*}$scan -min 0 -add_delay [all_outputs]

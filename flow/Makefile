@@ -16,6 +16,9 @@ place: floorplan
 	$(stage) place
 
 cts: place
+ifeq ($(LEVEL),pcs_tile)
+	$(MAKE) -f flow/Makefile LEVEL=pcs_lane views
+endif
 	$(stage) cts
 
 grt: cts
@@ -25,9 +28,6 @@ route: grt
 	$(stage) route
 
 eco: route
-ifeq ($(LEVEL),pcs_tile)
-	$(MAKE) -f flow/Makefile LEVEL=pcs_lane views
-endif
 	$(stage) eco
 
 final: eco

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: scripts/full_signoff.sh, from make signoff
-# Both levels to GDS, a whole sign-off run of each that records its figures in runs/signoff.csv, a run
-# of each under the release bars, the project's own checks with their planted faults, and the hand-off.
+# Both levels to GDS, a whole sign-off run of each under the release bars, which also compares its
+# figures with runs/signoff.csv, the project's own checks with their planted faults, and the hand-off.
+# A run that renews the record is make record, after a change that moves the figures.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -9,6 +10,7 @@ logs=build/signoff/logs
 summary=build/signoff/summary.txt
 mkdir -p "$logs"
 rm -f "$summary" "$logs"/*.log "$logs"/*.status
+started=$(date +%s)
 lines=()
 failed=()
 signed=1
@@ -38,13 +40,12 @@ record() {
   lines+=("$(printf '%-26s %s' "$1" "$2")")
 }
 
-# a whole sign-off run of a level, then one under the release bars in a folder of its own; the first
-# renews the level's rows in runs/signoff.csv, which the second then compares with
-signoff_runs() {
+# a whole sign-off run of a level under the release bars, in the level's own folder, where the tile's
+# check 'levels' reads the lane's report
+release_run() {
   local level=$1
   shift
-  quiet_part "signoff_$level" signoff run "signoff/$level.toml" --record "$@"
-  quiet_part "release_$level" signoff run "signoff/$level.toml" --release --out "build/signoff/release/$level" "$@"
+  quiet_part "release_$level" signoff run "signoff/$level.toml" --release "$@"
 }
 
 # the verdict line and exit status of a sign-off run, from its log
@@ -73,9 +74,10 @@ flow() {
   make --no-print-directory -f flow/Makefile "$@"
 }
 
-# layouts: the lane to its tree and its views for the tile first; then the lane's routing, views and
-# sign-off runs go on beside the tile's stages up to detailed routing, and the tile's ECO, which times
-# against the routed lane's views, waits for them; the tile's GDS takes in the lane's
+# layouts: the lane to its tree and its abstract first, for the tile's synthesis and placement; the
+# lane's routing and views go on beside them, and the tile's tree waits for the routed lane's views;
+# the lane's sign-off run goes on beside the tile's tree and global route, and the tile's detailed
+# route, which takes most of the cores, starts once it has ended; the tile's GDS takes in the lane's
 if part flow_pcs_lane_abstract flow LEVEL=pcs_lane abstract; then
   record "flow pcs_lane abstract" pass
 else
@@ -83,42 +85,42 @@ else
   failed+=(flow_pcs_lane_abstract)
 fi
 
-(
-  if quiet_part flow_pcs_lane flow LEVEL=pcs_lane final views; then
-    # the lane's runs share the cores with the tile's stages
-    signoff_runs pcs_lane -j 6
-  fi
-) &
+quiet_part flow_pcs_lane flow LEVEL=pcs_lane final views &
 lane_job=$!
-
-tile_route=0
-part flow_pcs_tile_route flow LEVEL=pcs_tile route || tile_route=1
+tile_ok=1
+part flow_pcs_tile_place flow LEVEL=pcs_tile place || tile_ok=0
 wait "$lane_job"
 
 if [ "$(cat "$logs/flow_pcs_lane.status" 2>/dev/null)" = 0 ]; then
   record "flow pcs_lane" "pass (final views)"
+  # the lane's run shares the cores with the tile's tree and global route
+  release_run pcs_lane -j 6 &
+  lane_signoff_job=$!
 else
   record "flow pcs_lane" "FAIL, see $logs/flow_pcs_lane.log"
   failed+=(flow_pcs_lane)
+  lane_signoff_job=""
 fi
-judge_signoff signoff_pcs_lane
+
+if [ $tile_ok -eq 1 ]; then
+  part flow_pcs_tile_grt flow LEVEL=pcs_tile grt || tile_ok=0
+fi
+if [ -n "$lane_signoff_job" ]; then
+  wait "$lane_signoff_job"
+fi
 judge_signoff release_pcs_lane
 
-if [ $tile_route -eq 0 ] && part flow_pcs_tile flow LEVEL=pcs_tile final; then
+if [ $tile_ok -eq 1 ] && part flow_pcs_tile flow LEVEL=pcs_tile final; then
   record "flow pcs_tile" "pass (final)"
 else
-  record "flow pcs_tile" "FAIL, see $logs/flow_pcs_tile_route.log and $logs/flow_pcs_tile.log"
+  record "flow pcs_tile" "FAIL, see $logs/flow_pcs_tile_place.log, $logs/flow_pcs_tile_grt.log and $logs/flow_pcs_tile.log"
   failed+=(flow_pcs_tile)
 fi
 
-# the tile's check 'levels' reads the lane's report from its first run
-signoff_runs pcs_tile
-judge_signoff signoff_pcs_tile
+# the tile's check 'levels' reads the lane's report from its run
+release_run pcs_tile
 judge_signoff release_pcs_tile
 
-# figures that moved against the committed record
-git diff --no-color -U0 -- runs/signoff.csv > "$logs/record_diff.log" 2>&1
-record "record" "$(grep -c '^+[a-z]' "$logs/record_diff.log") rows of runs/signoff.csv renewed with other figures, see $logs/record_diff.log"
 
 # the project's own checks and their planted faults, each with one line a check
 for target in scripts-signoff scripts-faults; do
@@ -156,12 +158,21 @@ else
   verdict="signed off"
 fi
 {
-  echo "sign-off summary, $(date -u '+%Y-%m-%d %H:%M UTC'), commit $(git rev-parse --short HEAD)$(git diff --quiet -- . ':!runs/signoff.csv' || echo ' with changes'): $verdict"
+  echo "sign-off summary, $(date -u '+%Y-%m-%d %H:%M UTC'), commit $(git rev-parse --short HEAD)$(git diff --quiet || echo ' with changes'): $verdict"
   if [ ${#failed[@]} -gt 0 ]; then
     echo "failed: ${failed[*]}"
   fi
   echo
   printf '%s\n' "${lines[@]}"
+  echo
+  echo "wall time $(( $(date +%s) - started )) s; stage seconds (a stage that was up to date keeps its earlier figure):"
+  for level in pcs_lane pcs_tile; do
+    for stage in synth floorplan place cts abstract grt route eco final views; do
+      if [ -f "build/$level/$stage.seconds" ]; then
+        printf '  %-9s %-10s %6s\n' "$level" "$stage" "$(cat "build/$level/$stage.seconds")"
+      fi
+    done
+  done
 } > "$summary.new"
 mv "$summary.new" "$summary"
 echo

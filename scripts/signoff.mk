@@ -15,19 +15,27 @@ TILE_FINAL_DB ?= build/pcs_tile/6_final.odb
 TILE_FINAL_V ?= build/pcs_tile/6_final.v
 TILE_SPEF ?= build/pcs_tile/6_final.spef
 TILE_STITCH_LOG ?= build/pcs_tile/orfs/logs/asap7/pcs_tile/base/3_3_place_gp.log
+TILE_PLACED_REGISTERS ?= build/pcs_tile/placed_registers.txt
 
 SCRIPT_CHECKS = scripts-scan-shift-lane scripts-scan-shift-tile scripts-reset-sim scripts-gray-buses-lane \
   scripts-gray-buses-tile scripts-slvt-share-lane scripts-slvt-share-tile scripts-utilization-lane \
   scripts-utilization-tile scripts-clock-tree scripts-flat-timing
 FAULT_CHECKS = faults-scan-shift-rx-mux faults-scan-shift-no-lockup faults-reset-sim faults-gray-buses \
-  faults-gray-buses-parasitics faults-slvt-share faults-utilization faults-utilization-sram faults-clock-tree faults-clock-tree-inverted \
+  faults-gray-buses-parasitics faults-slvt-share faults-utilization faults-utilization-sram faults-utilization-register faults-clock-tree faults-clock-tree-inverted \
   faults-clock-tree-parasitics faults-clock-tree-lane-pin faults-flat-timing faults-flat-timing-routed
 
-.PHONY: signoff scripts-signoff scripts-faults $(SCRIPT_CHECKS) $(FAULT_CHECKS)
+.PHONY: signoff record scripts-signoff scripts-faults $(SCRIPT_CHECKS) $(FAULT_CHECKS)
 
-# both levels to GDS, a whole sign-off run of each and the project's own checks, summed up in build/signoff/summary.txt
+# both levels to GDS, a whole sign-off run of each under the release bars and the project's own checks,
+# summed up in build/signoff/summary.txt
 signoff:
 	scripts/full_signoff.sh
+
+# a whole sign-off run of each level on what is built, renewing its rows of runs/signoff.csv, after a
+# change that moves the figures; the lane's first, since the tile's check 'levels' reads its report
+record:
+	signoff run signoff/pcs_lane.toml --record
+	signoff run signoff/pcs_tile.toml --record
 
 # Every check runs even when an earlier one fails, and the target fails at the end if any did.
 # A check passes only when it exits 0 and its last verdict line is a PASS.
@@ -85,7 +93,7 @@ scripts-utilization-lane:
 	scripts/utilization.tcl --level pcs_lane --db $(LANE_FINAL_DB) --floorplan $(LANE_FLOORPLAN_DB)
 
 scripts-utilization-tile:
-	scripts/utilization.tcl --level pcs_tile --db $(TILE_FINAL_DB) --floorplan $(TILE_FLOORPLAN_DB)
+	scripts/utilization.tcl --level pcs_tile --db $(TILE_FINAL_DB) --floorplan $(TILE_FLOORPLAN_DB) --registers $(TILE_PLACED_REGISTERS)
 
 scripts-clock-tree:
 	scripts/clock_tree.tcl --tile-netlist $(TILE_FINAL_V) --tile-spef $(TILE_SPEF) \
@@ -171,6 +179,13 @@ faults-clock-tree-lane-pin:
 	$(call expect_failure,scripts/clock_tree.tcl --tile-netlist $(TILE_FINAL_V) --tile-spef $(TILE_SPEF) \
 	  --lane-netlist $(LANE_FINAL_V) --lane-spef $(LANE_SPEF) --work $(FAULT_WORK)/clock_tree_lane_pin \
 	  --sdc tests/faults/clock_tree_lane_pin_inverted.sdc,clock_tree,core_clk has no arrival at the pin of u_lane5,clock_tree_lane_pin)
+
+# a transmit port register moved away from its pins on the final tile
+faults-utilization-register:
+	@mkdir -p $(FAULT_WORK); FAULT_DB=$(TILE_FINAL_DB) FAULT_REGISTERS=$(TILE_PLACED_REGISTERS) FAULT_OUT=$(FAULT_WORK)/tile_far_register.odb \
+	  openroad -no_init -no_splash -exit tests/faults/utilization_far_register.tcl > $(FAULT_WORK)/tile_far_register.log 2>&1 \
+	  || { echo "FAIL $@: the register could not be moved, see $(FAULT_WORK)/tile_far_register.log"; exit 1; }
+	$(call expect_failure,scripts/utilization.tcl --level pcs_tile --db $(FAULT_WORK)/tile_far_register.odb --registers $(TILE_PLACED_REGISTERS),utilization,transmit port registers,utilization_register)
 
 faults-flat-timing:
 	$(call expect_failure,scripts/flat_timing.tcl --estimate --tile-db $(TILE_PLACE_DB) --lane-db $(LANE_PLACE_DB) \

@@ -2,10 +2,12 @@
 # openroad takes no script arguments, so the shell hands them over in SCRIPT_ARGS \
 exec env SCRIPT_ARGS="$*" openroad -no_init -no_splash -exit "$0"
 
-# usage: scripts/utilization.tcl --level pcs_lane|pcs_tile [--db FINAL_DB] [--floorplan FLOORPLAN_DB] [--unrouted]
+# usage: scripts/utilization.tcl --level pcs_lane|pcs_tile [--db FINAL_DB] [--floorplan FLOORPLAN_DB] [--registers LIST] [--unrouted]
 set name utilization
 set max_channel 10.0
 set center_tolerance 5.0
+# how far a register that the floorplan placed beside its pins may end up from their span, in um
+set register_reach 20.0
 
 proc finish {verdict} {
   global name
@@ -21,7 +23,7 @@ proc microns {value} {
   return [ord::dbu_to_microns $value]
 }
 
-set options {--level pcs_lane --db "" --floorplan "" --unrouted 0}
+set options {--level pcs_lane --db "" --floorplan "" --registers "" --unrouted 0}
 set words [expr {[info exists ::env(SCRIPT_ARGS)] ? $::env(SCRIPT_ARGS) : {}}]
 while {[llength $words]} {
   set words [lassign $words key]
@@ -317,6 +319,114 @@ if {[catch {
     result "SRAMs with pins away from their logic" "[llength $wrong] of $srams" 0 [expr {$srams == 12 && ![llength $wrong]}]
     if {[llength $wrong]} {
       puts "srams: [lrange $wrong 0 3]"
+    }
+
+    # where the cells on each SRAM's signal pins ended up: the farthest from its SRAM's pin edge, reported
+    # and not bounded, since nothing in the flow holds them
+    set farthest 0
+    set farthest_cell ""
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] getName] ne "fakeram_32x46"} {
+        continue
+      }
+      set box [$inst getBBox]
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] in {POWER GROUND CLOCK} || [$net getSigType] eq "CLOCK"} {
+          continue
+        }
+        foreach other [$net getITerms] {
+          set cell [$other getInst]
+          if {$cell eq $inst || [[$cell getMaster] isBlock]} {
+            continue
+          }
+          set cell_box [$cell getBBox]
+          set distance [expr {abs([$cell_box xMin] - [$box xMin]) + max(0, [$box yMin] - [$cell_box yMin], [$cell_box yMin] - [$box yMax])}]
+          if {$distance > $farthest} {
+            set farthest $distance
+            set farthest_cell "[$cell getName] on [$inst getName]"
+          }
+        }
+      }
+    }
+    result "SRAM pin cells, farthest from the pin edge" [format "%.1f um" [microns $farthest]] "reported" 1
+    puts "farthest SRAM pin cell: $farthest_cell"
+
+    # registers that the floorplan placed beside their pins (the flow's list of them): the farthest of
+    # each group from the span of the pins that it serves, where the transmit and receive port groups
+    # serve the tile's pins on the north edge, and each relay's lane-side group the lane's transmit pins
+    set listing [dict get $options --registers]
+    if {$listing eq ""} {
+      set listing build/pcs_tile/placed_registers.txt
+    }
+    if {![file isfile $listing]} {
+      error "the list of placed registers $listing is missing"
+    }
+    set spans {}
+    foreach bterm [$block getBTerms] {
+      set pin_name [$bterm getName]
+      if {[regexp {^ltx_[a-z]+([0-7])} $pin_name -> lane]} {
+        set group tx$lane
+      } elseif {[regexp {^lrx_[a-z]+([0-7])} $pin_name -> lane]} {
+        set group rx$lane
+      } else {
+        continue
+      }
+      set box [$bterm getBBox]
+      dict lappend spans $group [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+    }
+    for {set lane 0} {$lane < 8} {incr lane} {
+      set lane_inst [$block findInst u_lane$lane]
+      if {$lane_inst eq "NULL"} {
+        error "u_lane$lane is missing"
+      }
+      foreach iterm [$lane_inst getITerms] {
+        if {[string match ltx_* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+          set box [$iterm getBBox]
+          dict lappend spans lane$lane [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+      }
+    }
+    set worst {}
+    set counts {}
+    set handle [open $listing]
+    set entries [split [string trim [read $handle]] "\n"]
+    close $handle
+    foreach entry $entries {
+      lassign $entry group register
+      set inst [$block findInst $register]
+      if {$inst eq "NULL"} {
+        # the extraction renames cells whose names hold an unescaped inner index
+        set inst [$block findInst [regsub -all {[][]+} $register _]]
+      }
+      if {$inst eq "NULL" || ![dict exists $spans $group]} {
+        error "placed register $register ($group) is missing from the layout"
+      }
+      set boxes [dict get $spans $group]
+      set low_x [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]]
+      set high_x [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 1}]]
+      set low_y [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 2}]]
+      set high_y [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]
+      set box [$inst getBBox]
+      set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
+      set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
+      set distance [expr {max(0, $low_x - $center_x, $center_x - $high_x) + max(0, $low_y - $center_y, $center_y - $high_y)}]
+      set kind [string map {0 "" 1 "" 2 "" 3 "" 4 "" 5 "" 6 "" 7 ""} $group]
+      dict incr counts $kind
+      if {![dict exists $worst $kind] || $distance > [lindex [dict get $worst $kind] 0]} {
+        dict set worst $kind [list $distance $register]
+      }
+    }
+    foreach kind {tx rx lane} label {"transmit port registers" "receive port registers" "relay lane-side registers"} minimum {544 1048 272} {
+      if {![dict exists $worst $kind]} {
+        result "$label, farthest from their pins" "none listed" "$register_reach um" 0
+        continue
+      }
+      lassign [dict get $worst $kind] distance register
+      set count [dict get $counts $kind]
+      result "$label, farthest from their pins" [format "%.1f um (%d)" [microns $distance] $count] "$register_reach um" \
+        [expr {[microns $distance] <= $register_reach && $count >= $minimum}]
+      puts "farthest of the $label: $register"
     }
   }
 } message]} {

@@ -31,6 +31,8 @@ export PRE_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/tile_size.tcl
 export TILE_STRIP = $(PROJECT_DIR)/build/pcs_tile/strip.tcl
 export FOOTPRINT_TCL = $(PROJECT_DIR)/flow/scripts/tile_pins.tcl
 export POST_FLOORPLAN_TCL = $(PROJECT_DIR)/flow/scripts/tile_macros.tcl
+# the port and relay registers that the floorplan places beside their pins (flow/scripts/tile_port_registers.tcl)
+export PCS_PLACED_REGISTERS = $(PROJECT_DIR)/build/pcs_tile/placed_registers.txt
 # rows stop 4 um short of every macro, so the 8 um channels between lanes hold no cells
 export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 2
@@ -69,8 +71,14 @@ export PCS_TREE_LIMITS = core_clk - - cfg_clk - -
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_repair.tcl
-# hold buffers that one repair may add, in percent of the instances
-export PCS_HOLD_BUFFER_PERCENT = 1.5
+# hold margin of the repair on global-route parasitics, in ps, in both modes, since the flow constraints
+# hold shift mode's port budgets too: the routed tile's extracted hold came out up to 12.8 ps below the
+# estimate on the transmit port paths, and 24.5 ps on paths out of the lanes, of which about 25 ps was the
+# change from the lane's tree-stage views to its routed views, which the tile now reads from its tree on
+export PCS_GRT_HOLD_MARGIN = 15
+# hold buffers that one repair may add, in percent of the instances: the shift-mode port paths, first
+# repaired on the routed tile with 618 buffers, are now repaired here as well
+export PCS_HOLD_BUFFER_PERCENT = 3
 # slew margin of the design-rule repair on global-route parasitics, in percent of the 320 ps limit: a BUFx2
 # driving a lane input over about 220 um of M6 estimated 201 ps and extracted 403 ps, twice the estimate
 export PCS_GRT_SLEW_MARGIN = 50

@@ -25,4 +25,29 @@ if {[info exists ::env(PCS_SPEF)]} {
 write_timing_model -library_name pcs_lane_$corner -cell_name pcs_lane $::env(PCS_OUT)/pcs_lane_$corner.lib
 if {$corner eq "slow" && [info exists ::env(PCS_LEF)]} {
   write_abstract_lef -bloat_occupied_layers $::env(PCS_LEF)
+
+  # the blockage of each layer is the whole die, not the extent of what the database holds, which moved
+  # 11 nm between the tree stage and the routed lane; pins and size come from the floorplan, so the
+  # abstract that the tile is placed against equals the routed lane's by construction
+  set die [[ord::get_db_block] getDieArea]
+  set whole [format "RECT %s %s %s %s ;" {*}[lmap v [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {
+    string trimright [string trimright [format "%.3f" [ord::dbu_to_microns $v]] 0] .}]]
+  set handle [open $::env(PCS_LEF)]
+  set lines [split [read $handle] "\n"]
+  close $handle
+  set inside 0
+  set out {}
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set inside 1
+    } elseif {$inside && [string trim $line] eq "END"} {
+      set inside 0
+    } elseif {$inside && [regexp {^(\s*)RECT\s} $line -> indent]} {
+      set line "$indent$whole"
+    }
+    lappend out $line
+  }
+  set handle [open $::env(PCS_LEF) w]
+  puts -nonewline $handle [join $out "\n"]
+  close $handle
 }

@@ -1,3 +1,21 @@
+# registers that the floorplan placed beside their pins were fixed for global placement; from here on
+# they are ordinary placed cells, which the detailed placer legalises where they stand
+if {[info exists ::env(PCS_PLACED_REGISTERS)]} {
+  set block [ord::get_db_block]
+  set listing [open $::env(PCS_PLACED_REGISTERS)]
+  set freed 0
+  foreach line [split [string trim [read $listing]] "\n"] {
+    set inst [$block findInst [lindex $line 1]]
+    if {$inst eq "NULL"} {
+      utl::error FLW 980 "Placed register [lindex $line 1] is missing."
+    }
+    $inst setPlacementStatus PLACED
+    incr freed
+  }
+  close $listing
+  utl::info FLW 981 "$freed registers placed beside their pins are free for legalisation."
+}
+
 source $::env(PROJECT_DIR)/flow/scripts/scan_stitch.tcl
 source $::env(PROJECT_DIR)/flow/scripts/timing_checks.tcl
 

@@ -7,3 +7,20 @@ read_sdc $::env(PCS_SDC)
 set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
 set_global_routing_layer_adjustment M2 0.45
 set_global_routing_layer_adjustment M3 0.35
+
+# hold repair on global-route parasitics takes the margin by which detailed routing and extraction were
+# measured to move hold paths (PCS_GRT_HOLD_MARGIN), in place of the tree stage's HOLD_SLACK_MARGIN
+if {[info exists ::env(PCS_GRT_HOLD_MARGIN)]} {
+  set ::env(HOLD_SLACK_MARGIN) $::env(PCS_GRT_HOLD_MARGIN)
+}
+
+# seconds of each part of the stage, in its log
+proc ::grt_mark {part} {
+  set now [clock seconds]
+  if {![info exists ::grt_mark_last]} {
+    set ::grt_mark_last $now
+  }
+  utl::info FLW 990 "Global route part '$part' took [expr {$now - $::grt_mark_last}] s."
+  set ::grt_mark_last $now
+}
+::grt_mark "load and constraints"

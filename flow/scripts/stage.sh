@@ -65,6 +65,23 @@ dont_use="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*"
 orfs=(make -f "$FLOW_HOME/Makefile" --no-print-directory
   DESIGN_CONFIG="$PWD/$config" WORK_HOME="$work" NUM_CORES=4 "DONT_USE_CELLS=$dont_use")
 
+# threads of the detailed routes, pinned, since the routed result follows the thread count: the lane
+# routes beside the tile's placement (four threads), and the tile routes with nothing beside it
+route_threads=10
+if [ "$level" = pcs_tile ]; then
+  route_threads=14
+fi
+
+# from its clock tree on, the tile times the lanes by the routed lane's views, whose clock-to-output is
+# 25 to 48 ps shorter than that of the views from the lane's tree stage, so that the tree, the repairs
+# and the routed check all see the lanes as they are signed off
+lane_views() {
+  if [ "$level" = pcs_tile ]; then
+    orfs+=(PCS_LANE_VIEWS=1)
+    inputs+=(build/pcs_lane/views/pcs_lane_slow.lib build/pcs_lane/views/pcs_lane_fast.lib)
+  fi
+}
+
 case $stage in
   synth)
     verilog=$(rtl_files | tr '\n' ' ')
@@ -86,7 +103,7 @@ case $stage in
       flow/scripts/pre_resize.tcl flow/scripts/post_detail_place.tcl flow/scripts/place_report.tcl flow/scripts/check_grid.tcl
       flow/scripts/layout_picture.tcl flow/scripts/layout_picture.py)
     if [ "$level" = pcs_tile ]; then
-      inputs+=(flow/scripts/resize_tile.tcl)
+      inputs+=(flow/scripts/resize_tile.tcl $build/placed_registers.txt)
     fi
     ;;
   cts)
@@ -94,8 +111,9 @@ case $stage in
     inputs=($build/place.odb $build/place.sdc constraints/${level}_*.sdc flow/scripts/pre_cts.tcl flow/scripts/post_cts.tcl
       flow/scripts/stage_report.tcl flow/scripts/tree_report.tcl)
     if [ "$level" = pcs_tile ]; then
-      inputs+=(flow/scripts/trunk_*.tcl build/pcs_lane/pcs_lane_slow.lib build/pcs_lane/pcs_lane_fast.lib)
+      inputs+=(flow/scripts/trunk_*.tcl)
     fi
+    lane_views
     ;;
   grt)
     section="global route"
@@ -104,23 +122,22 @@ case $stage in
     if [ "$level" = pcs_tile ]; then
       inputs+=(flow/scripts/grt_repair.tcl flow/scripts/trunk_*.tcl)
     fi
+    lane_views
     ;;
   route)
     section="detailed route"
     inputs=($build/grt.odb $build/grt.sdc)
-    orfs+=(NUM_CORES=8)
+    orfs+=(NUM_CORES=$route_threads)
+    lane_views
     ;;
   eco)
     section=eco
     inputs=($build/route.odb $build/route.sdc $mode_sdc flow/scripts/eco.tcl flow/scripts/pre_global_route.tcl)
-    orfs+=(NUM_CORES=8)
+    orfs+=(NUM_CORES=$route_threads)
     if [ "$level" = pcs_tile ]; then
       inputs+=(flow/scripts/eco_tile.tcl)
-      # from the ECO on, the tile times the lanes by the routed lane's views, whose clock-to-output is
-      # 25 to 48 ps shorter than that of the views from the lane's tree stage
-      orfs+=(PCS_LANE_VIEWS=1)
-      inputs+=(build/pcs_lane/views/pcs_lane_slow.lib build/pcs_lane/views/pcs_lane_fast.lib)
     fi
+    lane_views
     ;;
   final)
     # the config through its final section where it has one, else through the ECO's
@@ -130,9 +147,9 @@ case $stage in
     fi
     inputs=($build/eco.odb $build/eco.sdc)
     if [ "$level" = pcs_tile ]; then
-      orfs+=(PCS_LANE_VIEWS=1)
-      inputs+=(build/pcs_lane/6_final.gds build/pcs_lane/views/pcs_lane_slow.lib build/pcs_lane/views/pcs_lane_fast.lib)
+      inputs+=(build/pcs_lane/6_final.gds)
     fi
+    lane_views
     ;;
   abstract)
     section=abstract
@@ -140,7 +157,8 @@ case $stage in
     ;;
   views)
     section=abstract
-    inputs=($build/6_final.odb $build/6_final.spef $mode_sdc flow/scripts/abstract.tcl)
+    inputs=($build/6_final.odb $build/6_final.spef $mode_sdc flow/scripts/abstract.tcl
+      $build/pcs_lane.lef flow/checks/same_abstract.sh)
     ;;
   *)
     echo "unknown stage $stage" >&2
@@ -254,7 +272,9 @@ case $stage in
     cp "$reports/5_route_drc.rpt" "$build/route_drc.rpt"
     ;;
   eco)
-    # hold repair in each mode on extracted parasitics, then the whole design routed again
+    # the routed result extracted and measured in each mode; global route repaired hold in both modes
+    # with the margin that detailed routing takes, so this stage repairs only what still misses, and
+    # any cell that it adds sends the whole level through detailed routing again
     rm -f "$build"/eco*.odb "$build"/eco*.spef "$build"/eco_*.rpt
     eco() {
       PCS_ECO_STEP=$1 PCS_DB=$PWD/$build/$2 PCS_OUT=$PWD/$build/$3 PCS_SPEF=$PWD/$build/$4 "${orfs[@]}" \
@@ -264,18 +284,36 @@ case $stage in
     added() {
       cat "$logs/5_4_eco_shift$1.log" "$logs/5_4_eco_func$1.log" | awk '/FLW-0950/ {sum += $(NF - 1); found++} END {print (found == 2 ? sum : "missing")}'
     }
-    shift_script=()
-    if [ "$level" = pcs_tile ]; then
-      shift_script=(RUN_SCRIPT=$PWD/flow/scripts/eco_tile.tcl)
-    fi
+    # "met" when both modes read no negative setup or hold, else "missed", and "missing" without both lines
+    verdict() {
+      grep -h "FLW-0952" "$logs/5_4_eco_shift$1.log" "$logs/5_4_eco_func$1.log" | awk '
+        {for (i = 1; i <= NF; i++) if ($i == "setup" || $i == "hold") {found++; if ($(i + 1) + 0 < 0) missed = 1}}
+        END {print (found != 4 ? "missing" : missed ? "missed" : "met")}'
+    }
     eco extract route.odb eco_extract.odb eco.spef ""
-    eco shift eco_extract.odb eco_shift.odb eco.spef "" "${shift_script[@]}"
-    eco func eco_shift.odb eco_func.odb eco.spef ""
-    added=$(added "")
+    eco shift eco_extract.odb eco_measure_shift.odb eco.spef _measure PCS_ECO_BUFFER_PERCENT=0
+    eco func eco_measure_shift.odb eco_measure_func.odb eco.spef _measure PCS_ECO_BUFFER_PERCENT=0
+    grep -h "FLW-0952" "$logs"/5_4_eco_shift_measure.log "$logs"/5_4_eco_func_measure.log | sed 's/^/eco: as routed, /'
+    measured=$(verdict _measure)
+    echo "eco: as routed, timing $measured"
+    if [ "$measured" = missing ]; then
+      echo "eco: the routed measurement has no slack lines" >&2
+      exit 1
+    fi
+    added=0
+    if [ "$measured" = missed ]; then
+      shift_script=()
+      if [ "$level" = pcs_tile ]; then
+        shift_script=(RUN_SCRIPT=$PWD/flow/scripts/eco_tile.tcl)
+      fi
+      eco shift eco_extract.odb eco_shift.odb eco.spef "" "${shift_script[@]}"
+      eco func eco_shift.odb eco_func.odb eco.spef ""
+      added=$(added "")
+    fi
     echo "eco: $added cells added"
     if [ "$added" = 0 ]; then
       # nothing moved, so the routed wires stand and only the fill goes back
-      cp "$build/eco_func.odb" "$results/5_2_route.odb"
+      cp "$build/eco_extract.odb" "$results/5_2_route.odb"
       cp "$build/route.sdc" "$results/5_1_grt.sdc"
       rm -f "$results/5_3_fillcell.odb"
       "${orfs[@]}" do-5_3_fillcell
@@ -284,10 +322,7 @@ case $stage in
     else
       eco route eco_func.odb eco.odb eco.spef ""
       cp "$reports/eco_drc.rpt" "$build/eco_drc.rpt"
-    fi
-
-    # the routed result extracted again and measured in each mode, without repair
-    if [ "$level" = pcs_tile ]; then
+      # the rerouted result extracted again and measured in each mode, without repair
       eco extract eco.odb eco_check.odb eco_check.spef _check
       eco shift eco_check.odb eco_check_shift.odb eco_check.spef _check PCS_ECO_BUFFER_PERCENT=0
       eco func eco_check_shift.odb eco_check_func.odb eco_check.spef _check PCS_ECO_BUFFER_PERCENT=0
@@ -316,9 +351,11 @@ case $stage in
     # sign-off views of the tile from the routed lane and its extracted parasitics
     mkdir -p "$build/views"
     for corner in slow typical fast; do
-      PCS_DB=$PWD/$build/6_final.odb PCS_SPEF=$PWD/$build/6_final.spef PCS_OUT=$PWD/$build/views "${orfs[@]}" CORNERS=$corner \
-        RUN_SCRIPT=$PWD/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_$corner run
+      PCS_DB=$PWD/$build/6_final.odb PCS_SPEF=$PWD/$build/6_final.spef PCS_OUT=$PWD/$build/views PCS_LEF=$PWD/$build/views/pcs_lane.lef \
+        "${orfs[@]}" CORNERS=$corner RUN_SCRIPT=$PWD/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_$corner run
     done
+    # the abstract that the tile was placed against must equal the routed lane's
+    flow/checks/same_abstract.sh "$build/pcs_lane.lef" "$build/views/pcs_lane.lef"
     ;;
 esac
 

@@ -32,7 +32,7 @@ proc tile_plan {strip} {
   }
 
   # bank k is centred over the channel between lanes 2k and 2k+1, 40% up the strip
-  # every SRAM faces west, where tile_regions.tcl holds the cells on its pins
+  # every SRAM faces west, towards the logic of its bank
   set gap 6.0
   set sram_y [expr {$lanes_top + 0.4 * ($strip - $sram_height)}]
   for {set bank 0} {$bank < 4} {incr bank} {
