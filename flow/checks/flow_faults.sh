@@ -127,5 +127,16 @@ flow/checks/check_layout.sh pcs_lane build/pcs_lane/floorplan.odb "$scratch/move
   && echo "unexpected success" >> "$scratch/moved_pin.log"
 expect "core_clk on the south edge" "FAIL  core_clk_place" "$scratch/moved_pin.log"
 
+# the tile's abstract against a routed lane's whose M1 blockage lies 11 nm further west
+if [ -f build/pcs_lane/pcs_lane.lef ]; then
+  awk '/LAYER M1 ;/ {m1 = 1} m1 && /RECT/ {sub(/RECT 0 /, "RECT -0.011 "); m1 = 0} {print}' build/pcs_lane/pcs_lane.lef \
+    > "$scratch/shifted.lef"
+  flow/checks/same_abstract.sh build/pcs_lane/pcs_lane.lef "$scratch/shifted.lef" > "$scratch/shifted.log" 2>&1 \
+    && echo "unexpected success" >> "$scratch/shifted.log"
+  expect "an abstract whose M1 blockage moved 11 nm" "FAIL same_abstract: .* differ in 2 lines" "$scratch/shifted.log"
+else
+  echo "skip  shifted abstract: the lane has no abstract yet"
+fi
+
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

@@ -245,7 +245,10 @@ case $stage in
     ;;
   grt)
     cp "$build/cts.odb" "$results/4_cts.odb"
-    cp "$build/cts.sdc" "$results/4_cts.sdc"
+    # the port delays against a reference pin are left out, because global route reads the flow constraints
+    # again, which set them anew, and OpenSTA aborts on the first timing update once a delay with a
+    # reference pin has been replaced (ORD-2018 in enqueueRefPinInputDelays)
+    grep -v -- '-reference_pin' "$build/cts.sdc" > "$results/4_cts.sdc"
     rm -f "$results"/5_* "$build/grt.rpt"
     PCS_GRT_REPORT=$PWD/$build/grt.rpt "${orfs[@]}" do-5_1_grt
     cp "$results/5_1_grt.odb" "$build/grt.odb"

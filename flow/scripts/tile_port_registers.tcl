@@ -146,7 +146,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set xs {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {![regexp "^ltx_(valid|data|prim|ready)$lane(\\\[|\$)" $name]} {
+    if {![regexp "^ltx_(valid|data|prim|ready)${lane}(\\\[|\$)" $name]} {
       continue
     }
     lappend xs [port_x $bterm]
@@ -173,7 +173,7 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set entries {}
   set xs {}
   foreach bterm [$block getBTerms] {
-    if {![regexp "^lrx_(valid|data)$lane(\\\[|\$)" [$bterm getName]]} {
+    if {![regexp "^lrx_(valid|data)${lane}(\\\[|\$)" [$bterm getName]]} {
       continue
     }
     lappend xs [port_x $bterm]
