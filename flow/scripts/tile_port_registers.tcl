@@ -113,8 +113,12 @@ proc pack {registers center width row_y step} {
     lassign $row used members
     set x [expr {$center - $used / 2}]
     set x [expr {$x - ($x % $site)}]
+    # each cell takes its row's orientation, or its supply pins miss the rails
+    if {![dict exists $::row_orients $y]} {
+      utl::error FLW 982 "No row starts at y [ord::dbu_to_microns $y] um for the placed registers."
+    }
     foreach inst $members {
-      $inst setOrient R0
+      $inst setOrient [dict get $::row_orients $y]
       $inst setLocation $x $y
       $inst setPlacementStatus FIRM
       incr x [expr {[[$inst getMaster] getWidth] + $gap}]
@@ -128,6 +132,12 @@ proc span_center {xs} {
   set low [tcl::mathfunc::min {*}$xs]
   set high [tcl::mathfunc::max {*}$xs]
   return [list [expr {($low + $high) / 2}] [expr {$high - $low}]]
+}
+
+# each row's orientation by its y
+set ::row_orients {}
+foreach row [$block getRows] {
+  dict set ::row_orients [[$row getBBox] yMin] [$row getOrient]
 }
 
 # the top row of the core, and the first row above the lanes
@@ -194,25 +204,37 @@ for {set lane 0} {$lane < 8} {incr lane} {
   set inst [$block findInst u_lane$lane]
   set entries {}
   set xs {}
+  set drivers {}
+  set at_port 0
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || ![string match ltx_* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
       continue
     }
     set register [driving_register [$iterm getNet]]
-    if {$register ne "" && [string match u_tx_relay$lane.* [$register getName]] && ![dict exists $placed [$register getName]]} {
-      set box [$iterm getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      lappend xs $x
-      dict set placed [$register getName] lane$lane
-      lappend entries [list $register $x]
+    if {$register eq "" || ![string match u_tx_relay$lane.* [$register getName]] || [dict exists $drivers [$register getName]]} {
+      continue
     }
+    dict set drivers [$register getName] 1
+    if {[dict exists $placed [$register getName]]} {
+      # a relay of one station: its registers at the port drive the lane too, and stay at the port
+      incr at_port
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    lappend xs $x
+    dict set placed [$register getName] lane$lane
+    lappend entries [list $register $x]
   }
-  if {[llength $entries] < 34} {
-    utl::warn FLW 973 "u_lane$lane: [llength $entries] relay registers drive its transmit inputs, 34 expected."
+  if {[dict size $drivers] < 34} {
+    utl::warn FLW 973 "u_lane$lane: [dict size $drivers] relay registers drive its transmit inputs, 34 expected."
   }
-  lassign [span_center $xs] center span
-  set rows [pack $entries $center [expr {max($span, $minimum_width)}] $above_lanes $row_height]
-  utl::info FLW 979 "Lane $lane: [llength $entries] relay registers in $rows rows above its transmit pins."
+  set rows 0
+  if {[llength $entries]} {
+    lassign [span_center $xs] center span
+    set rows [pack $entries $center [expr {max($span, $minimum_width)}] $above_lanes $row_height]
+  }
+  utl::info FLW 979 "Lane $lane: [llength $entries] relay registers in $rows rows above its transmit pins, $at_port at the port."
 }
 
 # the list that post_global_place.tcl frees and the utilization check reads
