@@ -37,7 +37,7 @@ export PCS_PLACED_REGISTERS = $(PROJECT_DIR)/build/pcs_tile/placed_registers.txt
 export MACRO_ROWS_HALO_X = 4
 export MACRO_ROWS_HALO_Y = 2
 export PDN_TCL = $(PROJECT_DIR)/flow/scripts/tile_pdn.tcl
-export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/check_grid.tcl
+export POST_PDN_TCL = $(PROJECT_DIR)/flow/scripts/tile_post_pdn.tcl
 export UNTIMED_INPUTS = core_rst_n cfg_rst_n scan_clk core_clk cfg_clk \
   $(foreach lane,0 1 2 3 4 5 6 7,rx_rst_n$(lane) tx_rst_n$(lane) rx_clk$(lane) tx_clk$(lane))
 export MAX_ROUTING_LAYER = M7

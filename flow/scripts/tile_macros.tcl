@@ -70,4 +70,3 @@ foreach inst [$block getInsts] {
 
 utl::info FLW 946 "Placed [check_macros] macros."
 
-source $::env(PROJECT_DIR)/flow/scripts/tile_port_registers.tcl
