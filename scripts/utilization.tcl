@@ -393,7 +393,8 @@ if {[catch {
     set entries [split [string trim [read $handle]] "\n"]
     close $handle
     foreach entry $entries {
-      lassign $entry group register
+      # names hold backslashes before their brackets, so the line is split by pattern, not as a list
+      regexp {^(\S+) (.*)$} $entry -> group register
       set inst [$block findInst $register]
       if {$inst eq "NULL"} {
         # the extraction renames cells whose names hold an unescaped inner index

@@ -5,9 +5,11 @@ if {[info exists ::env(PCS_PLACED_REGISTERS)]} {
   set listing [open $::env(PCS_PLACED_REGISTERS)]
   set freed 0
   foreach line [split [string trim [read $listing]] "\n"] {
-    set inst [$block findInst [lindex $line 1]]
+    # names hold backslashes before their brackets, so the line is split by pattern, not as a list
+    regexp {^\S+ (.*)$} $line -> name
+    set inst [$block findInst $name]
     if {$inst eq "NULL"} {
-      utl::error FLW 980 "Placed register [lindex $line 1] is missing."
+      utl::error FLW 980 "Placed register $name is missing."
     }
     $inst setPlacementStatus PLACED
     incr freed

@@ -5,7 +5,7 @@ set block [ord::get_db_block]
 set listing [open $::env(FAULT_REGISTERS)]
 set moved ""
 foreach line [split [string trim [read $listing]] "\n"] {
-  lassign $line group name
+  regexp {^(\S+) (.*)$} $line -> group name
   if {$group eq "tx5"} {
     set inst [$block findInst $name]
     if {$inst eq "NULL"} {
