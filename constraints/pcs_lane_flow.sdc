@@ -1,5 +1,7 @@
 # implementation only: the functional constraints with scan left free, so that one repair pass
 # also fixes hold on the shift paths that only scan_clk times
+# the crossings' hold exceptions then name the functional clocks only (pcs_lane_crossings.sdc)
+set ::pcs_flow_constraints 1
 source constraints/pcs_lane_func.sdc
 
 # scan_mode and scan_en are released, so both clocks reach every register through the clock muxes
