@@ -15,10 +15,14 @@ set_clock_uncertainty -hold 10 [get_clocks scan_clk]
 set_clock_groups -physically_exclusive -group scan_clk -group [get_clocks {core_clk cfg_clk rx_clk* tx_clk*}]
 
 # shift mode's port budgets against scan_clk as well, so that the hold repair after the tree and at
-# global route also holds the port paths of shift mode, and the routed tile needs no repair of its own
+# global route also holds the port paths of shift mode, and the routed tile needs no repair of its own;
+# only on ports whose functional budgets also count from a register's clock pin, since the constraints are
+# read more than once in a session and a plain delay can't follow one with a reference pin there (the
+# SerDes ports and the lanes' rx and tx chain ports keep their functional budgets alone)
 set scan [at_mean_arrival scan_clk]
-set inputs [get_ports -filter "direction == input" {ltx_* s_axi_* sd_rx_data* scan_in*}]
+set inputs [get_ports -filter "direction == input" {ltx_* s_axi_* scan_in[32] scan_in[33] scan_in[34]}]
+set outputs [get_ports -filter "direction == output" {lrx_* ltx_* s_axi_* scan_out[32] scan_out[33] scan_out[34]}]
 set_input_delay {*}$scan -max 3000 -add_delay $inputs
 set_input_delay {*}$scan -min 0 -add_delay $inputs
-set_output_delay {*}$scan -max 3000 -add_delay [all_outputs]
-set_output_delay {*}$scan -min 0 -add_delay [all_outputs]
+set_output_delay {*}$scan -max 3000 -add_delay $outputs
+set_output_delay {*}$scan -min 0 -add_delay $outputs
