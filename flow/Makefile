@@ -36,7 +36,7 @@ final: eco
 abstract: cts
 	$(stage) abstract
 
-views: final
+views: final abstract
 	$(stage) views
 
 # checks read the databases already built, and fail where one is missing
