@@ -53,9 +53,9 @@ export PCS_TREE_LIMITS = core_clk 250 80 rx_clk 350 80 tx_clk 350 80
 export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_route.tcl
 # hold margin of the repair on global-route parasitics, in ps, in both modes, since the flow constraints
-# hold shift mode's port budgets too: the routed lane's extracted func hold came out 10.8 ps below the
-# 10 ps margin that global route had repaired to
-export PCS_GRT_HOLD_MARGIN = 15
+# hold shift mode's port budgets too: the routed lane's extracted func hold came out 10.8 ps below a 10 ps
+# margin (release 1.0) and 14.8 ps below a 15 ps one (+0.2 ps as routed), so 20 ps leaves about 5
+export PCS_GRT_HOLD_MARGIN = 20
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route
