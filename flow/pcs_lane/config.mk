@@ -64,6 +64,8 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 # eco
 # hold margin of the repair on the routed database, in ps, and the hold buffers it may add, in percent of the instances
 export PCS_ECO_HOLD_MARGIN = 5
+# setup margin of the sizing repair on the routed database, in ps, where the routed level misses setup
+export PCS_ECO_SETUP_MARGIN = 10
 export PCS_ECO_BUFFER_PERCENT = 1.5
 
 # abstract

@@ -101,6 +101,8 @@ endif
 # ports meet skid registers on late leaves, those ports get 15 ps more (flow/scripts/eco_tile.tcl); a
 # 20 ps margin everywhere stalled at 7.1 ps on a scan input that setup squeezes
 export PCS_ECO_HOLD_MARGIN = 5
+# setup margin of the sizing repair on the routed database, in ps, where the routed level misses setup
+export PCS_ECO_SETUP_MARGIN = 10
 export PCS_ECO_PORT_MARGIN = 15
 export PCS_ECO_BUFFER_PERCENT = 2
 

@@ -67,6 +67,14 @@ foreach inst [$block getInsts] {
 }
 # a hold miss squeezed by setup on the same endpoint makes the repair add a buffer a pass without
 # gaining, so it gets a buffer budget, and running out of it is reported and not fatal
+# a setup miss on the routed database is repaired by sizing alone, since new buffers would split nets
+# whose extracted parasitics the session holds; the tile's decoder input path came out of routing
+# 20 ps short, where global route had estimated +0.7 ps
+if {$::env(PCS_ECO_BUFFER_PERCENT) != 0 && [sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin $::env(PCS_ECO_SETUP_MARGIN) -skip_buffering -skip_gate_cloning \
+    -skip_buffer_removal -verbose
+  utl::info FLW 954 "$step after setup repair: [slacks]"
+}
 if {$::env(PCS_ECO_BUFFER_PERCENT) == 0} {
   utl::info FLW 962 "$step: hold repair is off."
 } elseif {[catch {repair_timing -hold -hold_margin $::env(PCS_ECO_HOLD_MARGIN) -max_buffer_percent $::env(PCS_ECO_BUFFER_PERCENT) -verbose} message]} {
