@@ -63,7 +63,7 @@ utl::info FLW 952 "$step before: [slacks]"
 
 set original {}
 foreach inst [$block getInsts] {
-  dict set original [$inst getName] 1
+  dict set original [$inst getName] [[$inst getMaster] getName]
 }
 # a hold miss squeezed by setup on the same endpoint makes the repair add a buffer a pass without
 # gaining, so it gets a buffer budget, and running out of it is reported and not fatal
@@ -82,15 +82,16 @@ if {$::env(PCS_ECO_BUFFER_PERCENT) == 0} {
 }
 utl::info FLW 953 "$step after: [slacks]"
 
-# only the new buffers move
+# only the new buffers and the resized cells move
 set added {}
+set resized 0
 foreach inst [$block getInsts] {
-  if {[dict exists $original [$inst getName]]} {
-    if {[$inst getPlacementStatus] eq "PLACED"} {
-      $inst setPlacementStatus LOCKED
-    }
-  } else {
+  if {![dict exists $original [$inst getName]]} {
     lappend added $inst
+  } elseif {[dict get $original [$inst getName]] ne [[$inst getMaster] getName]} {
+    incr resized
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
   }
 }
 detailed_placement
@@ -101,4 +102,5 @@ foreach inst [$block getInsts] {
 }
 check_placement
 utl::info FLW 950 "$step ECO added [llength $added] cells."
+utl::info FLW 955 "$step ECO resized $resized cells."
 orfs_write_db $::env(PCS_OUT)

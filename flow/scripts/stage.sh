@@ -284,8 +284,12 @@ case $stage in
         RUN_SCRIPT=$PWD/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$1$5 "${@:6}" run
     }
     logs=$work/logs/asap7/$level/base
+    # cells added or resized by the two repairs, which either way send the level through detailed routing again
     added() {
-      cat "$logs/5_4_eco_shift$1.log" "$logs/5_4_eco_func$1.log" | awk '/FLW-0950/ {sum += $(NF - 1); found++} END {print (found == 2 ? sum : "missing")}'
+      cat "$logs/5_4_eco_shift$1.log" "$logs/5_4_eco_func$1.log" | awk '
+        /FLW-0950/ {sum += $(NF - 1); found++}
+        /FLW-0955/ {sum += $(NF - 1)}
+        END {print (found == 2 ? sum : "missing")}'
     }
     # "met" when both modes read no negative setup or hold, else "missed", and "missing" without both lines
     verdict() {
@@ -313,7 +317,7 @@ case $stage in
       eco func eco_shift.odb eco_func.odb eco.spef ""
       added=$(added "")
     fi
-    echo "eco: $added cells added"
+    echo "eco: $added cells added or resized"
     if [ "$added" = 0 ]; then
       # nothing moved, so the routed wires stand and only the fill goes back
       cp "$build/eco_extract.odb" "$results/5_2_route.odb"
