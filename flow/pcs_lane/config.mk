@@ -54,8 +54,9 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/pre_global_route.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/post_global_route.tcl
 # hold margin of the repair on global-route parasitics, in ps, in both modes, since the flow constraints
 # hold shift mode's port budgets too: the routed lane's extracted func hold came out 10.8 ps below a 10 ps
-# margin (release 1.0) and 14.8 ps below a 15 ps one (+0.2 ps as routed), so 20 ps leaves about 5
-export PCS_GRT_HOLD_MARGIN = 20
+# margin (release 1.0) and 14.8 ps below a 15 ps one, which routed with no miss (+0.2 ps func, +0.6 ps
+# shift); a 20 ps margin took 3,800 hold buffers in place of 1,709 and still left a scan path at -0.6 ps
+export PCS_GRT_HOLD_MARGIN = 15
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # detailed route
