@@ -418,7 +418,10 @@ if {[catch {
         dict set worst $kind [list $distance $register]
       }
     }
-    foreach kind {tx rx lane} label {"transmit port registers" "receive port registers" "relay lane-side registers"} minimum {544 1048 272} {
+    # the counts that the floorplan places: 70 transmit and 131 receive port registers a lane, and 34
+    # lane-side registers for each of the four relays of two stations, plus one for each relay of one
+    # station, whose port registers also drive its lane
+    foreach kind {tx rx lane} label {"transmit port registers" "receive port registers" "relay lane-side registers"} minimum {560 1048 140} {
       if {![dict exists $worst $kind]} {
         result "$label, farthest from their pins" "none listed" "$register_reach um" 0
         continue
@@ -435,8 +438,8 @@ if {[catch {
 }
 
 puts "$name: $level, $db"
-puts [format "%-42s %-18s %-12s %s" item measured limit result]
+puts [format "%-50s %-18s %-12s %s" item measured limit result]
 foreach row $results {
-  puts [format "%-42s %-18s %-12s %s" {*}$row]
+  puts [format "%-50s %-18s %-12s %s" {*}$row]
 }
 finish [lindex $problems 0]
