@@ -21,12 +21,17 @@ run                                    level       stage reached    WNS (ps)  TN
 `Release 1.0`_                         pcs_tile    GDS, ECO         0 (+3)    0       +2.7        0      0             8,275
 `Release 1.0, repeated`_               pcs_lane    GDS, ECO         0 (+40)   0       +2.2        0      0             3,927
 `Release 1.0, repeated`_               pcs_tile    GDS, ECO         0 (+3)    0       +2.0        0      stopped       n/a
+`Release 1.1, development run`_        pcs_lane    GDS, ECO (A)     0 (+55)   0       +6.4        0      0             4,051
+`Release 1.1, development run`_        pcs_lane    GDS (B)          0 (+55)   0       +0.3        0      0             4,053
+`Release 1.1, development run`_        pcs_tile    GDS, ECO         0 (+14)   0       +2.8        0      0             8,462
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
 levels`_, `Bench and mutants`_, `Lane clock tree and global route`_, `Coverage`_,
 `Lane to GDS and sign-off`_, `Tile clock trees`_, `Tile to GDS and sign-off`_,
-`Tile closure`_, `Release 1.0`_ and `Release 1.0, repeated`_. The
+`Tile closure`_, `Release 1.0`_, `Release 1.0, repeated`_ and `Release 1.1,
+development run`_, whose lane rows are its lane A (routed twice) and lane B
+(the committed flow, routed once). The
 repeated tile row gives the ECO's own figures on its re-extracted routes,
 since that run's sign-off of the tile was stopped before its verdict.
 The global-route rows have propagated clocks and global-route parasitics, and
@@ -44,3 +49,4 @@ worst of every mode and corner).
 .. _Tile closure: tile_closure.rst
 .. _Release 1.0, repeated: release_1_0_repeat.rst
 .. _Release 1.0: release_1_0.rst
+.. _Release 1.1, development run: release_1_1_development.rst

@@ -15,27 +15,41 @@ AXI4-Lite register port.
 
 ## Status
 
-Release 1.0 is signed off. One `make signoff` from a clean checkout and an
-empty build folder rebuilt both levels to GDS with their ECOs and ended
-`SIGNOFF PASS pcs_lane` and `SIGNOFF PASS pcs_tile`, under the release bars
-(`--release`) too, and every project check passed (run record Release 1.0).
-Its figures come from the files of `82ef350`. The run started at `8b390fa`
-and its checkout was moved to `82ef350` while the tile was being routed; that
-commit changes only the flat-timing check and its planted fault, which no
-flow stage or sign-off run reads, and the flat-timing check ran after the
-move.
+Release 1.0 is the signed-off design. One `make signoff` from a clean
+checkout and an empty build folder rebuilt both levels to GDS with their
+ECOs and ended `SIGNOFF PASS pcs_lane` and `SIGNOFF PASS pcs_tile`, under the
+release bars (`--release`) too, and every project check passed (run record
+Release 1.0). Its files are those of commit `82ef350`; the target table
+below gives its figures. The release was repeated on a second machine from
+`fd26d53` (run record Release 1.0, repeated on a second machine), which
+rebuilt both levels with the same ECO and file sizes but was stopped before
+the tile's verdict, the flow running 22 to 64% slower there.
 
-The release was repeated on a second machine of the same kind, from a clean
-clone of `fd26d53` with an empty build folder (run record Release 1.0,
-repeated on a second machine). It rebuilt both levels to GDS with the same
-ECO and the same final file sizes, the lane passed both its sign-off runs
-with the release's figures, and the project's checks on its databases gave
-the release's figures. The flow ran 22 to 64% slower there, so that run was
-stopped during the tile's recording sign-off run, before its verdict.
+Release 1.1 is in development on `main`, and is not released: its run, one
+`make signoff` from a clean clone ending `SIGNOFF PASS` under `--release` at
+both levels within five hours, has not run. Its development run (run record
+Release 1.1, development run; flow of `bd466f6`) built both levels and
+signed them off (`SIGNOFF PASS pcs_lane`, 26 checks, and `SIGNOFF PASS
+pcs_tile`, 29 checks, recording runs). What moved against release 1.0:
 
-`signoff/pending` is empty. Setup has little margin on the transmit port
-paths of the tile (+3.2 ps at SS), and hold at FF is +2.7 ps in the tile and
-+2.2 ps in the lane.
+| figure | release 1.0 | 1.1 development run |
+|---|---|---|
+| detailed routes of the lane | two (ECO of 29 cells) | one (nothing to repair as routed) |
+| detailed routes of the tile | two (ECO of 625 cells) | two (ECO of 91 buffers and 10 resized cells, for a setup miss of 19.9 ps and a hold miss of 1.4 ps) |
+| tile setup, worst | +3.2 ps (transmit port path) | +14.1 ps (decoder input arbitration); transmit ports +17.6 ps |
+| tile hold, worst | +2.7 ps | +2.8 ps |
+| lane setup and hold | +40.2 ps, +2.2 ps | +54.9 ps, +0.3 ps |
+| core_clk port skew | 42.1 ps | 22.5 ps |
+| tile placed cells, cell area | 58,121, 8,275 um2 | 60,783, 8,462 um2 |
+| lane placed cells | 24,804 | 26,538 |
+| tile power, IR drop | 166.6 mW, 1.89% | 167.1 mW, 1.46% |
+| tile global route, detailed route, ECO (s) | 2,091, 2,912, 3,083 (8 threads) | 2,243, 1,278, 1,770 (14 threads, another machine) |
+
+The lane's rows of `runs/signoff.csv` come from its development build with
+the committed flow (lane B in the run record); the tile's come from the tile
+built against the lane of the previous flow step (lane A), which differs
+from it in the lane's own hold repair and a 15-cell ECO. `tb/pending` is
+empty.
 
 RTL freeze is declared at commit `b8ad025`. From there on an RTL change needs
 a reason from a report, a review or a failing test, written in its commit.
@@ -108,34 +122,57 @@ another run record in [runs/](runs/runs.rst).
   355) and the top's cfg chain (72) are each one clock tree, as the chains
   must be, so they cannot be balanced against the others.
 - The project's own checks (`scripts/`), each seen to fail on its planted bad
-  input (`make scripts-faults`, 14 planted faults; the fourteenth, added after
-  the release at `19875ff`, inverts the tile's trunk where it drives a lane's
-  clock pin), and the flow's own checks with their planted
-  faults (`make flow-faults`, 8 of 8).
+  input (`make scripts-faults`, 15 planted faults: the fourteenth, added after
+  release 1.0 at `19875ff`, inverts the tile's trunk where it drives a lane's
+  clock pin; the fifteenth moves a transmit port register away from its
+  pins), and the flow's own checks with their planted faults (`make
+  flow-faults`, 9, the ninth an abstract whose blockage moved 11 nm).
+- For release 1.1, on `main` (run record Release 1.1, development run):
+  both modes' hold repaired after the tree and at global route, through
+  shift mode's port budgets in the flow's constraints and, in the lane,
+  crossing exceptions that name the functional clocks there, so that the
+  lane is routed in detail once; an ECO stage that measures the routed level
+  in both modes and repairs (by sizing for setup, by buffers for hold) and
+  reroutes only on a miss; the transmit and receive port registers and the
+  relays' lane-side registers placed beside their pins before global
+  placement, in place of the regions, with the utilization check reporting
+  where they and the SRAM pin cells ended up; the lane's abstract equal to
+  the routed lane's by construction, with a check in the views stage; the
+  tile timing the lanes by the routed lane's views from its tree on;
+  detailed routes pinned at 10 threads (lane) and 14 (tile); one sign-off
+  run a level under the release bars in `make signoff`, and `make record`
+  for the recording runs; `tb/pending` as the one list of open items.
 
 ## Open
 
-- The margins are thin: tile setup +3.2 ps at SS on the transmit port path
-  from `ltx_valid3` to `u_tx_relay3`, where the route took 10 ps of what the
-  ECO's repair left, and hold +2.7 ps at FF in the tile and +2.2 ps in the
-  lane.
-- The placement regions that the floorplan makes (the cells on each SRAM's
-  pins, and each transmit relay's lane-side registers above its lane) are not
-  honoured by the flow's global placement. The SRAMs face their logic because
-  every bank's logic lies west of it, not because of the regions.
-- The installed router routes the whole tile again after any ECO; it has no
-  incremental mode for the changed nets, so an ECO costs a full detailed
-  route (about 50 minutes at eight threads).
-- The tile was placed and routed against the lane's views from its tree
-  stage; the routed lane's abstract has its blockage 11 nm further west,
-  which no check flags. The tile's ECO and sign-off use the routed lane's
-  views.
-- In the release run's checkout there is no copy of the locked limits' source
-  to compare with, so its `lock` check is not applicable there; the lock
-  check passes in the development checkout.
-- The repeat of the release on a second machine did not reach the tile's
-  sign-off verdict, its run under the release bars or `make handoff` before
-  it was stopped; Release 1.0's own run stands for them.
+- Release 1.1's run has not run: one `make signoff` from a clean clone and
+  an empty build folder, within five hours on the slower machines of this
+  kind, with both levels `SIGNOFF PASS` under `--release`, every project
+  check and `make handoff`. The development run's tile was built against
+  the previous step's lane.
+- The tile was still routed in detail twice in the development run: global
+  route's setup repair runs to 0 ps, and the decoder path that it left at
+  +0.7 ps came out of routing at -19.9 ps; its hold repair ran out of budget
+  (1,849 buffers) with endpoints under the 15 ps margin, two of which came
+  out at -1.4 ps. The ECO now repairs a setup miss by sizing, but any change
+  costs a full detailed route, since the installed router has no incremental
+  mode for the changed nets.
+- The margins: tile setup +14.1 ps and hold +2.8 ps in the development run,
+  against an aim of +15 and +5 ps (setup limited by the decoder's input
+  arbitration, hold by a scan path in `u_rx_release4`); lane hold +0.3 ps
+  at FF.
+- The transmit port registers now sit beside their pins, at the mean clock
+  arrival, so their hold still comes from buffers (979 on 272 input paths);
+  leaves about 25 ps early for them were not tried.
+- The tile's global route takes 2,243 s, half of it hold repair; nothing was
+  cut from it yet. The lane's flow constraints take about 230 s to read at
+  global route since the crossings' change (22 s before).
+- Nothing holds the cells on the SRAMs' pins (the regions that the placer
+  ignored are gone); the farthest lies 169.9 um from its SRAM's pin edge.
+  The SRAMs face their logic because every bank's logic lies west of it.
+- In a clean clone there is no copy of the locked limits' source beside the
+  checkout, so `lock` is not applicable there; it passes in the development
+  checkout.
 - The SRAMs' power is taken as 0.5 mW each, because their model has none, so
   power and IR drop are estimates.
 
@@ -149,7 +186,8 @@ which is the project's sign-off. Only its `SIGNOFF PASS` is signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage and mutants at both levels, the lane through placement with its layout checks and planted faults, the tile's synthesis, and early sign-off of both levels |
-| `make signoff` | both levels to GDS from the committed files (the lane's routing and sign-off runs beside the tile's stages up to detailed routing), for each level a whole sign-off run that renews its rows of `runs/signoff.csv` and a run under the release bars (`--release`, in `build/signoff/release/`), the project's own checks with their planted faults, and `make handoff`; the outcome is in `build/signoff/summary.txt`, with the rows of the record that moved |
+| `make signoff` | both levels to GDS from the committed files (the lane's routing beside the tile's synthesis and placement, the lane's sign-off run beside the tile's tree and global route), for each level one whole sign-off run under the release bars (`--release`, which also compares the figures with `runs/signoff.csv`), the project's own checks with their planted faults, and `make handoff`; the outcome, the wall time and each stage's seconds are in `build/signoff/summary.txt` |
+| `make record` | a whole sign-off run of each level on what is built, renewing its rows of `runs/signoff.csv`, after a change that moves the figures |
 | `make handoff` | the views, constraints, pin order and reports for chip integration, in `build/handoff/` with a manifest |
 | `make pcs_lane-place` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`; `abstract` and `views` for the lane's views) |
 | `make scripts-signoff` | the project's own checks on the built results |
@@ -158,4 +196,4 @@ which is the project's sign-off. Only its `SIGNOFF PASS` is signed off.
 
 Build results go to `build/`, which is not committed. Each flow stage saves a
 database and is redone only when the content of its inputs changes. The open
-items of the sign-off stand in `signoff/pending`.
+items of the sign-off stand in `tb/pending`, the one list of open items beside the locked RTL and bench.
