@@ -386,7 +386,9 @@ transmit port registers, farthest from their pins 62.2 um (560)``). All fifteen 
 ``make flow-faults`` passed 9 of 9, the abstract with its M1 blockage 11 nm
 west among them. The landing check (``.ci/run`` in a clean clone of
 ``bd466f6`` with an empty home folder) ended ``ci: 9 passed, 0 failed``.
-``make handoff`` did not run on this build.
+``make handoff HANDOFF_RUN=release-1.1-development`` on this build (lane A
+and the tile) ended ``handoff: 40 of 40 items in build/handoff, commit
+71bc6aa``.
 
 Open
 ----
