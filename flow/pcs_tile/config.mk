@@ -77,8 +77,14 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_repair.tcl
 # change from the lane's tree-stage views to its routed views, which the tile now reads from its tree on
 export PCS_GRT_HOLD_MARGIN = 15
 # hold buffers that one repair may add, in percent of the instances: the shift-mode port paths, first
-# repaired on the routed tile with 618 buffers, are now repaired here as well
-export PCS_HOLD_BUFFER_PERCENT = 3
+# repaired on the routed tile with 618 buffers, are now repaired here as well; 3% (1,849 buffers) ran out
+# with the worst endpoint at +3.1 ps (an SRAM data input, one hold buffer on it, held by setup) and
+# endpoints still under the margin, of which transmit port paths came out of routing at -2.6 ps
+export PCS_HOLD_BUFFER_PERCENT = 5
+# setup margin of the repair on global-route parasitics, in ps: with a margin of 0 every path estimated
+# +0.7 ps or more here, and the routed tile read -19.9 ps on the decoder's syndrome inputs, whose capture
+# clock came out 52 ps ahead of the launch clock; the sizing repair on the routed tile then cost a second detailed route
+export PCS_GRT_SETUP_MARGIN = 25
 # slew margin of the design-rule repair on global-route parasitics, in percent of the 320 ps limit: a BUFx2
 # driving a lane input over about 220 um of M6 estimated 201 ps and extracted 403 ps, twice the estimate
 export PCS_GRT_SLEW_MARGIN = 50

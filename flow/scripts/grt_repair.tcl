@@ -13,7 +13,7 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 ::grt_mark "incremental route after design-rule repair"
 
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 0 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(PCS_GRT_SETUP_MARGIN) -repair_tns 100 -verbose
 ::grt_mark "setup repair"
 if {[catch {repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(PCS_HOLD_BUFFER_PERCENT) -verbose} message]} {
   utl::warn FLW 960 "Hold repair stopped: $message"
