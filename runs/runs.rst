@@ -24,6 +24,8 @@ run                                    level       stage reached    WNS (ps)  TN
 `Release 1.1, development run`_        pcs_lane    GDS, ECO (A)     0 (+55)   0       +6.4        0      0             4,051
 `Release 1.1, development run`_        pcs_lane    GDS (B)          0 (+55)   0       +0.3        0      0             4,053
 `Release 1.1, development run`_        pcs_tile    GDS, ECO         0 (+14)   0       +2.8        0      0             8,462
+`Release 1.1`_                         pcs_lane    GDS              0 (+55)   0       +0.3        0      0             4,053
+`Release 1.1`_                         pcs_tile    GDS, ECO         0 (+4)    0       +5.3        0      0             8,541
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
@@ -50,3 +52,4 @@ worst of every mode and corner).
 .. _Release 1.0, repeated: release_1_0_repeat.rst
 .. _Release 1.0: release_1_0.rst
 .. _Release 1.1, development run: release_1_1_development.rst
+.. _Release 1.1: release_1_1.rst

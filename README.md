@@ -25,12 +25,14 @@ below gives its figures. The release was repeated on a second machine from
 rebuilt both levels with the same ECO and file sizes but was stopped before
 the tile's verdict, the flow running 22 to 64% slower there.
 
-Release 1.1 is in development on `main`, and is not released: its run, one
-`make signoff` from a clean clone ending `SIGNOFF PASS` under `--release` at
-both levels within five hours, has not run. Its development run (run record
-Release 1.1, development run; flow of `bd466f6`) built both levels and
-signed them off (`SIGNOFF PASS pcs_lane`, 26 checks, and `SIGNOFF PASS
-pcs_tile`, 29 checks, recording runs). What moved against release 1.0:
+Release 1.1 ran once from a clean clone of `29d703c` (run record Release
+1.1): one `make signoff` ended in 3 h 54 min with `SIGNOFF PASS pcs_lane`
+(28 checks) and `SIGNOFF PASS pcs_tile` (30 checks) under `--release`,
+every project check passing and `make handoff` with 40 of 40 items. It is
+not yet the released design: the run does not show that it fits in five
+hours on the slower machines, so release 1.0 stays the signed-off release.
+Release 1.1's tile: setup +4.1 ps, hold +5.3 ps, two detailed routes (ECO of
+81 hold buffers). What moved against release 1.0 (development run):
 
 | figure | release 1.0 | 1.1 development run |
 |---|---|---|
@@ -145,11 +147,10 @@ another run record in [runs/](runs/runs.rst).
 
 ## Open
 
-- Release 1.1's run has not run: one `make signoff` from a clean clone and
-  an empty build folder, within five hours on the slower machines of this
-  kind, with both levels `SIGNOFF PASS` under `--release`, every project
-  check and `make handoff`. The development run's tile was built against
-  the previous step's lane.
+- Release 1.1's run (3 h 54 min here, both levels `SIGNOFF PASS` under
+  `--release`) does not show a fit in five hours on the slower machines:
+  scaled by the same-work stages' ratio it takes about 6 h 15 min. The
+  tile's global route (3,400 s, hold repair 1,929 s) is the next cut.
 - The tile was still routed in detail twice in the development run: global
   route's setup repair runs to 0 ps, and the decoder path that it left at
   +0.7 ps came out of routing at -19.9 ps; its hold repair ran out of budget
