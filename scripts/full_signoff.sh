@@ -77,7 +77,8 @@ flow() {
 # layouts: the lane to its tree and its abstract first, for the tile's synthesis and placement; the
 # lane's routing and views go on beside them, and the tile's tree waits for the routed lane's views;
 # the lane's sign-off run goes on beside the tile's tree and global route, and the tile's detailed
-# route, which takes most of the cores, starts once it has ended; the tile's GDS takes in the lane's
+# route, which takes most of the cores, starts once it has ended; the tile's GDS takes in the lane's;
+# the tile's sign-off run, the project's checks and the hand-off go on side by side at the end
 if part flow_pcs_lane_abstract flow LEVEL=pcs_lane abstract; then
   record "flow pcs_lane abstract" pass
 else
@@ -117,10 +118,10 @@ else
   failed+=(flow_pcs_tile)
 fi
 
-# the tile's check 'levels' reads the lane's report from its run
-release_run pcs_tile
-judge_signoff release_pcs_tile
-
+# the tile's check 'levels' reads the lane's report from its run; the project's checks and the hand-off,
+# which read only the flow's results, go on beside it on the cores that it leaves
+release_run pcs_tile -j 10 &
+tile_signoff_job=$!
 
 # the project's own checks and their planted faults, each with one line a check
 for target in scripts-signoff scripts-faults; do
@@ -151,6 +152,9 @@ else
   record handoff "FAIL, see $logs/handoff.log"
   failed+=(handoff)
 fi
+
+wait "$tile_signoff_job"
+judge_signoff release_pcs_tile
 
 if [ ${#failed[@]} -gt 0 ] || [ $signed -eq 0 ]; then
   verdict="not signed off"

@@ -61,6 +61,23 @@ proc slacks {} {
 }
 utl::info FLW 952 "$step before: [slacks]"
 
+# the setup slack at every cell's outputs in this mode, for the other mode's threshold-voltage swaps
+if {[info exists ::env(PCS_ECO_SLACKS)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/eco_swap.tcl
+  ::write_setup_slacks $::env(PCS_ECO_SLACKS)
+}
+
+# hold repair by threshold-voltage swaps alone, which leave every cell and wire where it is
+if {[info exists ::env(PCS_ECO_SWAP_OTHER)]} {
+  source $::env(PROJECT_DIR)/flow/scripts/eco_swap.tcl
+  set kept [::eco_swap_hold $::env(PCS_ECO_HOLD_MARGIN) $::env(PCS_ECO_SETUP_MARGIN) $::env(PCS_ECO_SWAP_OTHER) \
+    $::env(PCS_ECO_SWAP_LOG)]
+  utl::info FLW 953 "$step after: [slacks]"
+  utl::info FLW 973 "$step ECO swapped $kept cells."
+  orfs_write_db $::env(PCS_OUT)
+  exit
+}
+
 set original {}
 foreach inst [$block getInsts] {
   dict set original [$inst getName] [[$inst getMaster] getName]

@@ -132,7 +132,7 @@ case $stage in
     ;;
   eco)
     section=eco
-    inputs=($build/route.odb $build/route.sdc $mode_sdc flow/scripts/eco.tcl flow/scripts/pre_global_route.tcl)
+    inputs=($build/route.odb $build/route.sdc $mode_sdc flow/scripts/eco.tcl flow/scripts/eco_swap.tcl flow/scripts/pre_global_route.tcl)
     orfs+=(NUM_CORES=$route_threads)
     if [ "$level" = pcs_tile ]; then
       inputs+=(flow/scripts/eco_tile.tcl)
@@ -278,7 +278,7 @@ case $stage in
     # the routed result extracted and measured in each mode; global route repaired hold in both modes
     # with the margin that detailed routing takes, so this stage repairs only what still misses, and
     # any cell that it adds sends the whole level through detailed routing again
-    rm -f "$build"/eco*.odb "$build"/eco*.spef "$build"/eco_*.rpt
+    rm -f "$build"/eco*.odb "$build"/eco*.spef "$build"/eco_*.rpt "$build"/eco_slacks_*.txt "$build"/eco_swaps_*.txt
     eco() {
       PCS_ECO_STEP=$1 PCS_DB=$PWD/$build/$2 PCS_OUT=$PWD/$build/$3 PCS_SPEF=$PWD/$build/$4 "${orfs[@]}" \
         RUN_SCRIPT=$PWD/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_$1$5 "${@:6}" run
@@ -298,8 +298,10 @@ case $stage in
         END {print (found != 4 ? "missing" : missed ? "missed" : "met")}'
     }
     eco extract route.odb eco_extract.odb eco.spef ""
-    eco shift eco_extract.odb eco_measure_shift.odb eco.spef _measure PCS_ECO_BUFFER_PERCENT=0
-    eco func eco_measure_shift.odb eco_measure_func.odb eco.spef _measure PCS_ECO_BUFFER_PERCENT=0
+    # each mode's session also writes the setup slack at every cell's outputs, which the other mode's
+    # threshold-voltage swaps must keep
+    eco shift eco_extract.odb eco_measure_shift.odb eco.spef _measure PCS_ECO_BUFFER_PERCENT=0 PCS_ECO_SLACKS=$PWD/$build/eco_slacks_shift.txt
+    eco func eco_measure_shift.odb eco_measure_func.odb eco.spef _measure PCS_ECO_BUFFER_PERCENT=0 PCS_ECO_SLACKS=$PWD/$build/eco_slacks_func.txt
     grep -h "FLW-0952" "$logs"/5_4_eco_shift_measure.log "$logs"/5_4_eco_func_measure.log | sed 's/^/eco: as routed, /'
     measured=$(verdict _measure)
     echo "eco: as routed, timing $measured"
@@ -308,19 +310,44 @@ case $stage in
       exit 1
     fi
     added=0
+    kept=eco_extract.odb
     if [ "$measured" = missed ]; then
-      shift_script=()
-      if [ "$level" = pcs_tile ]; then
-        shift_script=(RUN_SCRIPT=$PWD/flow/scripts/eco_tile.tcl)
+      # first, hold repair by threshold-voltage swaps alone (flow/scripts/eco_swap.tcl), which move no
+      # cell and no wire, so that the routed wires and the extracted parasitics stand; then both modes
+      # measured again on those parasitics, and only where they still miss does the buffer repair and
+      # its detailed route follow
+      swap_verdict=failed
+      if eco shift eco_extract.odb eco_swap_shift.odb eco.spef _swap PCS_ECO_SWAP_OTHER=$PWD/$build/eco_slacks_func.txt \
+           PCS_ECO_SWAP_LOG=$PWD/$build/eco_swaps_shift.txt &&
+         eco func eco_swap_shift.odb eco_swap.odb eco.spef _swap PCS_ECO_SWAP_OTHER=$PWD/$build/eco_slacks_shift.txt \
+           PCS_ECO_SWAP_LOG=$PWD/$build/eco_swaps_func.txt &&
+         eco shift eco_swap.odb eco_swap_check_shift.odb eco.spef _swap_check PCS_ECO_BUFFER_PERCENT=0 &&
+         eco func eco_swap_check_shift.odb eco_swap_check_func.odb eco.spef _swap_check PCS_ECO_BUFFER_PERCENT=0; then
+        grep -h "FLW-0973" "$logs"/5_4_eco_shift_swap.log "$logs"/5_4_eco_func_swap.log | sed 's/^/eco: /'
+        grep -h "FLW-0952" "$logs"/5_4_eco_shift_swap_check.log "$logs"/5_4_eco_func_swap_check.log | sed 's/^/eco: after the swaps, /'
+        swap_verdict=$(verdict _swap_check)
       fi
-      eco shift eco_extract.odb eco_shift.odb eco.spef "" "${shift_script[@]}"
-      eco func eco_shift.odb eco_func.odb eco.spef ""
-      added=$(added "")
+      echo "eco: after the swaps, timing $swap_verdict"
+      if [ "$swap_verdict" = met ]; then
+        kept=eco_swap.odb
+        swapped=$(cat "$logs/5_4_eco_shift_swap.log" "$logs/5_4_eco_func_swap.log" | awk '
+          /FLW-0973/ {sum += $(NF - 1); found++}
+          END {print (found == 2 ? sum : "missing")}')
+        echo "eco: $swapped cells swapped to a slower threshold voltage, none added or moved"
+      else
+        shift_script=()
+        if [ "$level" = pcs_tile ]; then
+          shift_script=(RUN_SCRIPT=$PWD/flow/scripts/eco_tile.tcl)
+        fi
+        eco shift eco_extract.odb eco_shift.odb eco.spef "" "${shift_script[@]}"
+        eco func eco_shift.odb eco_func.odb eco.spef ""
+        added=$(added "")
+      fi
     fi
     echo "eco: $added cells added or resized"
     if [ "$added" = 0 ]; then
-      # nothing moved, so the routed wires stand and only the fill goes back
-      cp "$build/eco_extract.odb" "$results/5_2_route.odb"
+      # no cell added or moved, so the routed wires stand and only the fill goes back
+      cp "$build/$kept" "$results/5_2_route.odb"
       cp "$build/route.sdc" "$results/5_1_grt.sdc"
       rm -f "$results/5_3_fillcell.odb"
       "${orfs[@]}" do-5_3_fillcell
