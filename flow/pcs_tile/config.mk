@@ -81,12 +81,6 @@ export PCS_GRT_HOLD_MARGIN = 15
 # with the worst endpoint at +3.1 ps (an SRAM data input, one hold buffer on it, held by setup) and
 # endpoints still under the margin, of which transmit port paths came out of routing at -2.6 ps
 export PCS_HOLD_BUFFER_PERCENT = 5
-# the hold repair runs in rounds of this many passes, and stops after a round that cut the summed
-# shortfall under the margin by less than PCS_HOLD_ROUND_GAIN ps (flow/scripts/grt_repair.tcl): in
-# release 1.1's run it held one decoder scan input at +5.6 ps for about 2,700 passes, a buffer each,
-# until the budget ran out
-export PCS_HOLD_ROUND_PASSES = 50
-export PCS_HOLD_ROUND_GAIN = 0.5
 # setup margin of the repair on global-route parasitics, in ps: with a margin of 0 every path estimated
 # +0.7 ps or more here, and the routed tile read -19.9 ps on the decoder's syndrome inputs, whose capture
 # clock came out 52 ps ahead of the launch clock; the sizing repair on the routed tile then cost a second detailed route
@@ -111,7 +105,8 @@ endif
 # hold buffers on extracted parasitics; any added cell sends the whole tile through detailed routing
 # again, which moved repaired input-port paths by up to 12.8 ps, so in shift mode, where the transmit
 # ports meet skid registers on late leaves, those ports get 15 ps more (flow/scripts/eco_tile.tcl); a
-# 20 ps margin everywhere stalled at 7.1 ps on a scan input that setup squeezes
+# 20 ps margin everywhere was stopped after 5,960 rows of the repair's table (+0.7% area), its worst
+# endpoint held at 7.1 ps by setup while the rows went on through the other endpoints
 export PCS_ECO_HOLD_MARGIN = 5
 # setup margin of the sizing repair on the routed database, in ps, where the routed level misses setup
 export PCS_ECO_SETUP_MARGIN = 10

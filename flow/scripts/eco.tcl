@@ -82,8 +82,9 @@ set original {}
 foreach inst [$block getInsts] {
   dict set original [$inst getName] [[$inst getMaster] getName]
 }
-# a hold miss squeezed by setup on the same endpoint makes the repair add a buffer a pass without
-# gaining, so it gets a buffer budget, and running out of it is reported and not fatal
+# the repair's first pass goes down its list of endpoints under the margin, a buffer or more each,
+# while its progress table shows the worst one, which setup may hold where it is; it gets a buffer
+# budget, and running out of it is reported and not fatal
 # a setup miss on the routed database is repaired by sizing alone, since new buffers would split nets
 # whose extracted parasitics the session holds; the tile's decoder input path came out of routing
 # 20 ps short, where global route had estimated +0.7 ps
