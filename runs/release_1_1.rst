@@ -78,7 +78,10 @@ reading them costs about 100 s with no earlier constraints loaded as well,
 since each of the four ``at_mean_arrival`` calls measures every register's
 clock arrival. The tile's hold repair reached +5.6 ps by its 330th pass and
 then held that worst endpoint (``u_rs_decoder.request_syndrome[101]/SI``) for
-about 2,700 more passes until the budget ran out. The hold buffers also took
+about 2,700 more passes until the budget ran out. (Read again in the run
+record Release 1.1, second release run: the rows of the repair's table are
+endpoints of its first pass, not passes, so those 2,700 rows were other
+endpoints getting a buffer each while the worst one stayed.) The hold buffers also took
 back the setup margin on the transmit port paths: the global-route report
 read setup +0.7 ps at SS (``ltx_valid6`` to ``u_tx_relay6.skid_payload[5]``)
 and hold +4.9 ps at FF.

@@ -26,14 +26,17 @@ run                                    level       stage reached    WNS (ps)  TN
 `Release 1.1, development run`_        pcs_tile    GDS, ECO         0 (+14)   0       +2.8        0      0             8,462
 `Release 1.1`_                         pcs_lane    GDS              0 (+55)   0       +0.3        0      0             4,053
 `Release 1.1`_                         pcs_tile    GDS, ECO         0 (+4)    0       +5.3        0      0             8,541
+`Release 1.1, second release run`_     pcs_lane    GDS              0 (+55)   0       +0.3        0      0             4,053
+`Release 1.1, second release run`_     pcs_tile    GDS, ECO         0 (+4)    0       +5.3        0      0             8,541
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
 levels`_, `Bench and mutants`_, `Lane clock tree and global route`_, `Coverage`_,
 `Lane to GDS and sign-off`_, `Tile clock trees`_, `Tile to GDS and sign-off`_,
-`Tile closure`_, `Release 1.0`_, `Release 1.0, repeated`_ and `Release 1.1,
+`Tile closure`_, `Release 1.0`_, `Release 1.0, repeated`_, `Release 1.1,
 development run`_, whose lane rows are its lane A (routed twice) and lane B
-(the committed flow, routed once). The
+(the committed flow, routed once), `Release 1.1`_ and `Release 1.1, second
+release run`_. The
 repeated tile row gives the ECO's own figures on its re-extracted routes,
 since that run's sign-off of the tile was stopped before its verdict.
 The global-route rows have propagated clocks and global-route parasitics, and
@@ -53,3 +56,4 @@ worst of every mode and corner).
 .. _Release 1.0: release_1_0.rst
 .. _Release 1.1, development run: release_1_1_development.rst
 .. _Release 1.1: release_1_1.rst
+.. _Release 1.1, second release run: release_1_1_second.rst

@@ -49,7 +49,11 @@ hold repair then added a buffer a pass for over 800 passes on one endpoint,
 leaf, so neither side has room. ``-max_iterations`` did not bound it, and
 running the repair inside one incremental global route tripped GRT-0228. The
 stage's own repair now keeps the stock order and gives hold repair a budget of
-1.5% of the instances (881 buffers, then RSZ-0060). The stage ended at::
+1.5% of the instances (881 buffers, then RSZ-0060). (The run record Release
+1.1, second release run, reads such a table again: a row is one endpoint of
+the repair's first pass, not a pass, so the rows after the worst endpoint
+stopped gaining were most likely other endpoints getting their buffers. This
+run was not repeated to confirm it.) The stage ended at::
 
   slow corner: setup worst slack -2.5 ps, TNS -2.5 ps, hold worst slack 22.6 ps, TNS 0.0 ps
   fast corner: setup worst slack 213.7 ps, TNS 0.0 ps, hold worst slack -4.7 ps, TNS -4.7 ps

@@ -182,7 +182,10 @@ wires marked fixed, its first iteration went through the whole tile (20% after
 ECO therefore still routes the whole tile again. A 20 ps shift margin
 everywhere was tried next: the repair reached +7.1 ps and then stalled on
 ``u_rx_release4.port_data[51]`` (scan input), adding buffers for 5,960 passes
-(+0.7% area) without gaining, and was stopped. What stands: shift and func
+(+0.7% area) without gaining, and was stopped (the run record Release 1.1,
+second release run, reads such a table again: its rows are endpoints of the
+repair's first pass, so these were most likely other endpoints getting their
+buffers while the worst stayed; not run again). What stands: shift and func
 repair to 5 ps, and in shift mode the transmit input ports are repaired as if
 their data came 15 ps earlier (``flow/scripts/eco_tile.tcl``), 20 ps in all,
 more than the 12.8 ps that the route moved. In the same stage the routed

@@ -25,14 +25,21 @@ below gives its figures. The release was repeated on a second machine from
 rebuilt both levels with the same ECO and file sizes but was stopped before
 the tile's verdict, the flow running 22 to 64% slower there.
 
-Release 1.1 ran once from a clean clone of `29d703c` (run record Release
-1.1): one `make signoff` ended in 3 h 54 min with `SIGNOFF PASS pcs_lane`
-(28 checks) and `SIGNOFF PASS pcs_tile` (30 checks) under `--release`,
-every project check passing and `make handoff` with 40 of 40 items. It is
-not yet the released design: the run does not show that it fits in five
-hours on the slower machines, so release 1.0 stays the signed-off release.
-Release 1.1's tile: setup +4.1 ps, hold +5.3 ps, two detailed routes (ECO of
-81 hold buffers). What moved against release 1.0 (development run):
+Release 1.1 ran twice from a clean clone, each time one `make signoff`
+ending with `SIGNOFF PASS pcs_lane` (28 checks) and `SIGNOFF PASS pcs_tile`
+(30 checks) under `--release`, every project check passing and `make
+handoff` with 40 of 40 items: `29d703c` in 3 h 54 min (run record Release
+1.1) and `b691789` in 3 h 9 min (run record Release 1.1, second release
+run), which built the same lane and the same tile, the second run's ECO
+trying threshold-voltage swaps first and falling back to the same 81 hold
+buffers. It is not yet the released design: neither run shows that it fits
+in five hours on the slower machines (the second, scaled by the slower
+machine's ratio on the same work, takes about 5.0 to 6.3 hours there), so
+release 1.0 stays the signed-off release. Release 1.1's tile: setup +4.1 ps,
+hold +5.3 ps, two detailed routes. The flow at `main` differs from
+`b691789` in the tile's global-route hold repair, which is one call under
+its budget again (the rounds that `b691789` added did nothing, see the run
+record), and in comments. What moved against release 1.0 (development run):
 
 | figure | release 1.0 | 1.1 development run |
 |---|---|---|
@@ -144,30 +151,50 @@ another run record in [runs/](runs/runs.rst).
   detailed routes pinned at 10 threads (lane) and 14 (tile); one sign-off
   run a level under the release bars in `make signoff`, and `make record`
   for the recording runs; `tb/pending` as the one list of open items.
+- For release 1.1, at `b691789` (run record Release 1.1, second release
+  run): an ECO stage that, on a routed level that misses hold, first swaps
+  cells on the hold paths to their slower threshold-voltage twins, which
+  have the same LEF view, so that no cell or wire moves and no detailed
+  route follows, and keeps the swaps only when both modes then meet; on the
+  tile it mended every shift-mode miss (-4.2 to +3.9 ps) but not func mode's;
+  `make signoff` runs the project's checks and the hand-off beside the tile's
+  sign-off run.
 
 ## Open
 
-- Release 1.1's run (3 h 54 min here, both levels `SIGNOFF PASS` under
-  `--release`) does not show a fit in five hours on the slower machines:
-  scaled by the same-work stages' ratio it takes about 6 h 15 min. The
-  tile's global route (3,400 s, hold repair 1,929 s) is the next cut.
-- The tile was still routed in detail twice in the development run: global
-  route's setup repair runs to 0 ps, and the decoder path that it left at
-  +0.7 ps came out of routing at -19.9 ps; its hold repair ran out of budget
-  (1,849 buffers) with endpoints under the 15 ps margin, two of which came
-  out at -1.4 ps. The ECO now repairs a setup miss by sizing, but any change
-  costs a full detailed route, since the installed router has no incremental
-  mode for the changed nets.
-- The margins: tile setup +14.1 ps and hold +2.8 ps in the development run,
-  against an aim of +15 and +5 ps (setup limited by the decoder's input
-  arbitration, hold by a scan path in `u_rx_release4`); lane hold +0.3 ps
-  at FF.
-- The transmit port registers now sit beside their pins, at the mean clock
-  arrival, so their hold still comes from buffers (979 on 272 input paths);
-  leaves about 25 ps early for them were not tried.
-- The tile's global route takes 2,243 s, half of it hold repair; nothing was
-  cut from it yet. The lane's flow constraints take about 230 s to read at
-  global route since the crossings' change (22 s before).
+- Release 1.1 does not show a fit in five hours on the slower machines: its
+  second run took 3 h 9 min here, about 5.0 to 6.3 hours scaled by the
+  slower machine's ratio on the same work (run record Release 1.1, second
+  release run). The critical path is the tile's global route (3,050 s) and
+  its second detailed route (ECO stage 1,671 s), then the project's checks
+  after the tile's final database, which run one after the other and outlast
+  the tile's sign-off run beside them by 17 minutes.
+- The tile is still routed in detail twice after three attempts at the hold
+  residue. What remains are func-mode misses (-7.6 and -7.4 ps as routed) at
+  the lanes' receive and transmit scan inputs, driven from the tile's ports:
+  the lane's view asks about 74 ps of hold there, and their hold buffers are
+  already RVT, so no swap mends them. A margin of their own for those 16
+  port paths at global route, or hold delay inside the lane behind those
+  pins, was not tried.
+- The tile's global-route hold repair takes 1,690 s, about 2,700 of its
+  endpoints lying between +5.6 ps and the 15 ps margin at about 0.5 s each;
+  a lower margin where routing moves hold little was not tried. The records
+  Tile clock trees and Tile closure read this repair's progress table as
+  passes without gain; its rows are endpoints of one pass (a note says so
+  there; those runs were not repeated).
+- The margins: tile setup +4.1 ps and hold +5.3 ps, against an aim of +15
+  and +5 ps (setup limited by the transmit port paths, which the hold buffers
+  take back to +0.7 ps at global route, and by the ECO's second route); lane
+  hold +0.3 ps at FF.
+- The transmit port registers sit beside their pins, at the mean clock
+  arrival, so their hold still comes from buffers; leaves about 25 ps early
+  for them were not tried.
+- The lane's flow constraints take about 260 s to read at global route and
+  about 130 s after the tree, on the critical path: each of their four
+  `at_mean_arrival` calls measures every register's clock arrival.
+- `runs/signoff.csv` keeps the tile rows of the release 1.1 development run;
+  both release runs passed `record` against them, and no recording run was
+  made of the release build.
 - Nothing holds the cells on the SRAMs' pins (the regions that the placer
   ignored are gone); the farthest lies 169.9 um from its SRAM's pin edge.
   The SRAMs face their logic because every bank's logic lies west of it.
@@ -187,7 +214,7 @@ which is the project's sign-off. Only its `SIGNOFF PASS` is signed off.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: model tests, bench, coverage and mutants at both levels, the lane through placement with its layout checks and planted faults, the tile's synthesis, and early sign-off of both levels |
-| `make signoff` | both levels to GDS from the committed files (the lane's routing beside the tile's synthesis and placement, the lane's sign-off run beside the tile's tree and global route), for each level one whole sign-off run under the release bars (`--release`, which also compares the figures with `runs/signoff.csv`), the project's own checks with their planted faults, and `make handoff`; the outcome, the wall time and each stage's seconds are in `build/signoff/summary.txt` |
+| `make signoff` | both levels to GDS from the committed files (the lane's routing beside the tile's synthesis and placement, the lane's sign-off run beside the tile's tree and global route), for each level one whole sign-off run under the release bars (`--release`, which also compares the figures with `runs/signoff.csv`), and beside the tile's run the project's own checks with their planted faults and `make handoff`; the outcome, the wall time and each stage's seconds are in `build/signoff/summary.txt` |
 | `make record` | a whole sign-off run of each level on what is built, renewing its rows of `runs/signoff.csv`, after a change that moves the figures |
 | `make handoff` | the views, constraints, pin order and reports for chip integration, in `build/handoff/` with a manifest |
 | `make pcs_lane-place` | one level up to one stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `eco`, `final`; `abstract` and `views` for the lane's views) |
