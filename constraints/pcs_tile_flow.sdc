@@ -26,3 +26,30 @@ set_input_delay {*}$scan -max 3000 -add_delay $inputs
 set_input_delay {*}$scan -min 0 -add_delay $inputs
 set_output_delay {*}$scan -max 3000 -add_delay $outputs
 set_output_delay {*}$scan -min 0 -add_delay $outputs
+
+# the lanes' core chain ports (4 x lane and 4 x lane + 1) count from the core registers' clock pins too:
+# without shift budgets here the routed tile missed shift hold by 20.5 ps at u_lane0/scan_in[1] (run record
+# Release 1.1, third release run), and their inputs get the same 20 ps more as the other chain inputs below
+set chain_inputs {}
+set chain_outputs {}
+for {set lane 0} {$lane < 8} {incr lane} {
+  foreach chain [list [expr {4 * $lane}] [expr {4 * $lane + 1}]] {
+    lappend chain_inputs [get_ports scan_in\[$chain\]]
+    lappend chain_outputs [get_ports scan_out\[$chain\]]
+  }
+}
+set_input_delay {*}$scan -max 3000 -add_delay $chain_inputs
+set_input_delay {*}$scan -min -20 -add_delay $chain_inputs
+set_output_delay {*}$scan -max 3000 -add_delay $chain_outputs
+set_output_delay {*}$scan -min 0 -add_delay $chain_outputs
+
+# the lanes' receive and transmit chain inputs get 20 ps of hold more than their functional budget: their
+# wires to the lane pins read 26.3 and 28.8 ps less delay once routed and extracted than on global-route
+# parasitics (scan_in[14] to u_lane3 and scan_in[11] to u_lane2 in release 1.1's second release run), so
+# the general margin of the repair on global-route parasitics left them 7.6 ps short, and their hold buffers
+# were RVT already, out of reach of the routed tile's threshold-voltage swaps
+for {set lane 0} {$lane < 8} {incr lane} {
+  foreach side {rx tx} chain [list [expr {4 * $lane + 2}] [expr {4 * $lane + 3}]] {
+    set_input_delay -clock ${side}_clk$lane -min -20 [get_ports scan_in\[$chain\]]
+  }
+}

@@ -78,7 +78,8 @@ flow() {
 # lane's routing and views go on beside them, and the tile's tree waits for the routed lane's views;
 # the lane's sign-off run goes on beside the tile's tree and global route, and the tile's detailed
 # route, which takes most of the cores, starts once it has ended; the tile's GDS takes in the lane's;
-# the tile's sign-off run, the project's checks and the hand-off go on side by side at the end
+# the tile's sign-off run, the project's checks, their planted faults and the hand-off go on side by side
+# at the end
 if part flow_pcs_lane_abstract flow LEVEL=pcs_lane abstract; then
   record "flow pcs_lane abstract" pass
 else
@@ -123,14 +124,21 @@ fi
 release_run pcs_tile -j 10 &
 tile_signoff_job=$!
 
-# the project's own checks and their planted faults, each with one line a check
-for target in scripts-signoff scripts-faults; do
-  results=build/scripts/checks/results.txt
-  if [ "$target" = scripts-faults ]; then
-    results=build/scripts/faults/checks/results.txt
+# the project's own checks and their planted faults, each with one line a check; the planted faults,
+# whose work folders are their own, go on beside the checks, and the hand-off, which takes the chain
+# order that the scan check writes, follows the checks
+results_of() {
+  if [ "$1" = scripts-faults ]; then
+    echo build/scripts/faults/checks/results.txt
+  else
+    echo build/scripts/checks/results.txt
   fi
-  rm -f "$results"
-  if part "$target" make --no-print-directory "$target" && [ -f "$results" ]; then
+}
+judge_checks() {
+  local target=$1 status=$2
+  local results
+  results=$(results_of "$target")
+  if [ "$status" = 0 ] && [ -f "$results" ]; then
     record "$target" pass
   else
     record "$target" "FAIL, see $logs/$target.log"
@@ -143,7 +151,12 @@ for target in scripts-signoff scripts-faults; do
   else
     lines+=("  no results in $results")
   fi
-done
+}
+rm -f "$(results_of scripts-signoff)" "$(results_of scripts-faults)"
+quiet_part scripts-faults make --no-print-directory scripts-faults &
+faults_job=$!
+part scripts-signoff make --no-print-directory scripts-signoff
+judge_checks scripts-signoff $?
 
 # the views, constraints, pin order and reports that chip integration takes
 if part handoff make --no-print-directory handoff "HANDOFF_RUN=${HANDOFF_RUN:-signoff-$(date -u '+%Y%m%dT%H%MZ')}"; then
@@ -152,6 +165,9 @@ else
   record handoff "FAIL, see $logs/handoff.log"
   failed+=(handoff)
 fi
+
+wait "$faults_job"
+judge_checks scripts-faults "$(cat "$logs/scripts-faults.status" 2>/dev/null || echo 'not run')"
 
 wait "$tile_signoff_job"
 judge_signoff release_pcs_tile

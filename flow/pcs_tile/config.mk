@@ -60,7 +60,17 @@ export PRE_CTS_TCL = $(PROJECT_DIR)/flow/scripts/trunk_pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT_DIR)/flow/scripts/trunk_post_cts.tcl
 export PCS_SDC = $(PROJECT_DIR)/constraints/pcs_tile_flow.sdc
-export HOLD_SLACK_MARGIN = 10
+# hold margin of the tree stage's repair on placement parasitics, in ps: 20, above global route's 15, since a
+# hold buffer costs about 0.02 s here and 0.3 to 0.55 s in the repair on global-route parasitics; at 10,
+# global route's repair began with 4,732 endpoints under its margin and spent its whole budget, 3,082 buffers
+# in 1,690 s, leaving 2,380 under it; at 20 this stage adds 10,208 buffers in 241 s (it leaves some
+# endpoints short, RSZ-0064), and global route's repair begins with 587 and ends with none under its margin,
+# 901 buffers in 292 s (development run, run record Release 1.1, third release run)
+export HOLD_SLACK_MARGIN = 20
+# slew margin of a design-rule repair on placement parasitics ahead of the tree stage's timing repair, in
+# percent of the 320 ps limit, the same as global route's: it adds 1,247 buffers in 632 nets, and global
+# route's design-rule repair then finds 598 slew misses instead of 1,248 and takes 203 s instead of 690 s
+export PCS_CTS_SLEW_MARGIN = 50
 # register clock pins that the leaf balancing may load onto one BUFx12: with no cap, a leaf of 108 pins
 # read 130 ps of clock slew at TT against 60 ps, and a cap of 24 kept every leaf of the routed tile under it
 export PCS_LEAF_PINS = 24
@@ -78,8 +88,9 @@ export POST_GLOBAL_ROUTE_TCL = $(PROJECT_DIR)/flow/scripts/grt_repair.tcl
 export PCS_GRT_HOLD_MARGIN = 15
 # hold buffers that one repair may add, in percent of the instances: the shift-mode port paths, first
 # repaired on the routed tile with 618 buffers, are now repaired here as well; 3% (1,849 buffers) ran out
-# with the worst endpoint at +3.1 ps (an SRAM data input, one hold buffer on it, held by setup) and
-# endpoints still under the margin, of which transmit port paths came out of routing at -2.6 ps
+# with the worst endpoint at +3.1 ps and endpoints still under the margin, of which transmit port paths came
+# out of routing at -2.6 ps, and 5% ran out too while the tree stage's margin was 10 ps; with its margin
+# at 20 ps, the repair here ends well inside the budget
 export PCS_HOLD_BUFFER_PERCENT = 5
 # setup margin of the repair on global-route parasitics, in ps: with a margin of 0 every path estimated
 # +0.7 ps or more here, and the routed tile read -19.9 ps on the decoder's syndrome inputs, whose capture

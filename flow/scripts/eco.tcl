@@ -67,10 +67,16 @@ if {[info exists ::env(PCS_ECO_SLACKS)]} {
   ::write_setup_slacks $::env(PCS_ECO_SLACKS)
 }
 
-# hold repair by threshold-voltage swaps alone, which leave every cell and wire where it is
+# repair by threshold-voltage swaps alone, which leave every cell and wire where it is
 if {[info exists ::env(PCS_ECO_SWAP_OTHER)]} {
   source $::env(PROJECT_DIR)/flow/scripts/eco_swap.tcl
-  set kept [::eco_swap_hold $::env(PCS_ECO_HOLD_MARGIN) $::env(PCS_ECO_SETUP_MARGIN) $::env(PCS_ECO_SWAP_OTHER) \
+  # a setup miss first, by swaps to faster twins, while hold keeps its margin
+  set kept 0
+  if {[sta::worst_slack_cmd max] < 0} {
+    set kept [::eco_swap_setup $::env(PCS_ECO_SETUP_MARGIN) $::env(PCS_ECO_HOLD_MARGIN) $::env(PCS_ECO_SWAP_LOG)]
+    utl::info FLW 974 "$step after the setup swaps: [slacks]"
+  }
+  incr kept [::eco_swap_hold $::env(PCS_ECO_HOLD_MARGIN) $::env(PCS_ECO_SETUP_MARGIN) $::env(PCS_ECO_SWAP_OTHER) \
     $::env(PCS_ECO_SWAP_LOG)]
   utl::info FLW 953 "$step after: [slacks]"
   utl::info FLW 973 "$step ECO swapped $kept cells."

@@ -1,4 +1,4 @@
-# Hold repair on the routed database by threshold-voltage swaps alone, sourced by eco.tcl.
+# Hold and setup repair on the routed database by threshold-voltage swaps alone, sourced by eco.tcl.
 #
 # An ASAP7 cell and its twins of the other threshold voltages have the same LEF view, pin shapes and
 # size; only the implant layers of the layout differ. A swap to a slower twin (SLVT to LVT, LVT to RVT)
@@ -121,7 +121,7 @@ proc ::eco_swap_hold {margin setup_margin other_file log_file} {
     set other_worst [expr {min($other_worst, $slack)}]
   }
   set other_bound [expr {min($other_worst, $setup_margin)}]
-  set log [open $log_file w]
+  set log [open $log_file a]
   set kept 0
   set tried 0
   set db_block [ord::get_db_block]
@@ -189,5 +189,129 @@ proc ::eco_swap_hold {margin setup_margin other_file log_file} {
   }
   close $log
   utl::info FLW 972 "Threshold-voltage swaps: $kept kept of $tried tried."
+  return $kept
+}
+
+# Setup repair on the routed database by swaps to the faster twin (RVT to LVT, LVT to SLVT), for the same
+# reason: no cell moves and no wire is touched. Each cell on the data part of a path under the setup
+# margin, the launching register included, may be swapped; a swap is kept when the endpoint's setup slack
+# rises and this mode's worst hold slack stays at or above the lower of its value and the hold margin.
+# The other mode is measured afresh after the swaps, and a miss there sends the level to the buffer repair.
+
+proc ::eco_faster_master {name} {
+  if {![regexp {^(.*)_ASAP7_75t_(SL|L|R)$} $name -> base vt]} {
+    return ""
+  }
+  set next [dict get {R L L SL SL ""} $vt]
+  if {$next eq ""} {
+    return ""
+  }
+  set twin ${base}_ASAP7_75t_$next
+  if {[[ord::get_db] findMaster $twin] eq "NULL" || [sta::find_liberty_cell $twin] eq "NULL"} {
+    return ""
+  }
+  return $twin
+}
+
+# standard cells that drive the data part of a setup path, from the endpoint back to the launching
+# register, which is included, as {instance name} pairs
+proc ::eco_setup_path_cells {path_end} {
+  set cells {}
+  set names {}
+  foreach pin [[$path_end path] pins] {
+    if {[$pin is_top_level_port]} {
+      break
+    }
+    if {![$pin is_driver]} {
+      continue
+    }
+    set inst [$pin instance]
+    set db_inst [sta::sta_to_db_inst $inst]
+    set master [$db_inst getMaster]
+    if {[$master isBlock]} {
+      break
+    }
+    set name [$db_inst getName]
+    if {$name ni $names} {
+      lappend names $name
+      lappend cells [list $inst $name]
+    }
+    if {[regexp {^(DFF|SDF|DHL|DLL|ICG)} [$master getName]]} {
+      break
+    }
+  }
+  return $cells
+}
+
+proc ::eco_endpoint_setup {pin} {
+  set ends [find_timing_paths -path_delay max -to $pin -group_path_count 1 -endpoint_path_count 1]
+  if {![llength $ends]} {
+    return 1e6
+  }
+  return [expr {[[lindex $ends 0] slack] * 1e12}]
+}
+
+proc ::eco_worst_hold {} {
+  return [expr {[sta::worst_slack_cmd min] * 1e12}]
+}
+
+# swaps on every endpoint under the setup margin, round after round until none gains; returns the count
+proc ::eco_swap_setup {margin hold_margin log_file} {
+  set log [open $log_file a]
+  set kept 0
+  set tried 0
+  for {set round 1} {$round <= 10} {incr round} {
+    set ends [find_timing_paths -path_delay max -slack_max $margin -group_path_count 100000 -endpoint_path_count 1]
+    if {![llength $ends]} {
+      break
+    }
+    set gained 0
+    set end_pins {}
+    set cell_lists {}
+    foreach end $ends {
+      lappend end_pins [$end pin]
+      lappend cell_lists [::eco_setup_path_cells $end]
+    }
+    foreach end_pin $end_pins cells $cell_lists {
+      set end_name [get_full_name $end_pin]
+      set slack [::eco_endpoint_setup $end_pin]
+      foreach cell $cells {
+        if {$slack >= $margin} {
+          break
+        }
+        lassign $cell inst name
+        set from [[[sta::sta_to_db_inst $inst] getMaster] getName]
+        set to [::eco_faster_master $from]
+        if {$to eq ""} {
+          continue
+        }
+        incr tried
+        set bound [expr {min([::eco_worst_hold], $hold_margin)}]
+        replace_cell $inst [sta::find_liberty_cell $to]
+        set after [::eco_endpoint_setup $end_pin]
+        set reason ""
+        if {$after < $slack + 0.05} {
+          set reason "no setup gained"
+        } elseif {[::eco_worst_hold] < $bound} {
+          set reason "hold here"
+        }
+        if {$reason ne ""} {
+          replace_cell $inst [sta::find_liberty_cell $from]
+          puts $log [format "setup round %d %s %s -> %s: undone, %s" $round $name $from $to $reason]
+          continue
+        }
+        puts $log [format "setup round %d %s %s -> %s: %s setup %.1f to %.1f ps" $round $name $from $to $end_name $slack $after]
+        set slack $after
+        incr kept
+        incr gained
+      }
+    }
+    utl::info FLW 975 "Threshold-voltage setup swaps, round $round: [llength $end_pins] endpoints under the margin, $gained swaps kept."
+    if {!$gained} {
+      break
+    }
+  }
+  close $log
+  utl::info FLW 976 "Threshold-voltage setup swaps: $kept kept of $tried tried."
   return $kept
 }

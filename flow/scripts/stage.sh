@@ -312,10 +312,10 @@ case $stage in
     added=0
     kept=eco_extract.odb
     if [ "$measured" = missed ]; then
-      # first, hold repair by threshold-voltage swaps alone (flow/scripts/eco_swap.tcl), which move no
-      # cell and no wire, so that the routed wires and the extracted parasitics stand; then both modes
-      # measured again on those parasitics, and only where they still miss does the buffer repair and
-      # its detailed route follow
+      # first, setup and hold repair by threshold-voltage swaps alone (flow/scripts/eco_swap.tcl), which
+      # move no cell and no wire, so that the routed wires and the extracted parasitics stand; then both
+      # modes measured again on those parasitics, and only where they still miss does the buffer repair
+      # and its detailed route follow
       swap_verdict=failed
       if eco shift eco_extract.odb eco_swap_shift.odb eco.spef _swap PCS_ECO_SWAP_OTHER=$PWD/$build/eco_slacks_func.txt \
            PCS_ECO_SWAP_LOG=$PWD/$build/eco_swaps_shift.txt &&
@@ -333,7 +333,7 @@ case $stage in
         swapped=$(cat "$logs/5_4_eco_shift_swap.log" "$logs/5_4_eco_func_swap.log" | awk '
           /FLW-0973/ {sum += $(NF - 1); found++}
           END {print (found == 2 ? sum : "missing")}')
-        echo "eco: $swapped cells swapped to a slower threshold voltage, none added or moved"
+        echo "eco: $swapped cells swapped to another threshold voltage, none added or moved"
       else
         shift_script=()
         if [ "$level" = pcs_tile ]; then

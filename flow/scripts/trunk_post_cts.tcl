@@ -351,6 +351,13 @@ trunk_balance $core_sinks $cfg_sinks
 # port budgets follow the balanced tree, so the constraints are read again before repair
 read_sdc $::env(PCS_SDC)
 estimate_parasitics -placement
+# design rules with the slew margin of global route, on placement parasitics, where a repeater costs a
+# small part of what it does in the repair on global-route parasitics
+if {[info exists ::env(PCS_CTS_SLEW_MARGIN)]} {
+  repair_design -max_wire_length $::env(PCS_MAX_WIRE_LENGTH) -slew_margin $::env(PCS_CTS_SLEW_MARGIN) -verbose
+  detailed_placement
+  estimate_parasitics -placement
+}
 repair_timing_helper
 detailed_placement
 
