@@ -22,16 +22,16 @@ pcs_tile,bench_rx_packets_per_kcycle,1198.3
 pcs_tile,bench_serdes_to_port_max_ns,26.336
 pcs_tile,bench_serdes_to_port_min_ns,25.334
 pcs_tile,bench_tx_dwords_per_kcycle,4800
-pcs_tile,cell_area_um2,8462.28
+pcs_tile,cell_area_um2,8841.5
 pcs_tile,core_area_um2,104706
 pcs_tile,die_area_um2,106464
 pcs_tile,excepted_endpoints,80
 pcs_tile,exceptions,8
-pcs_tile,hold_slack_ns,0.002778
+pcs_tile,hold_slack_ns,0.006094
 pcs_tile,max_delays_ns,0.7
 pcs_tile,period_ns,1
-pcs_tile,power_mw,167.096
-pcs_tile,setup_slack_ns,0.01412
+pcs_tile,power_mw,167.369
+pcs_tile,setup_slack_ns,0.010254
 pcs_tile,synth_cells,50534
 pcs_tile,timed_endpoints,43059
-pcs_tile,wire_length_um,552046
+pcs_tile,wire_length_um,559619
