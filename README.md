@@ -25,40 +25,41 @@ below gives its figures. The release was repeated on a second machine from
 rebuilt both levels with the same ECO and file sizes but was stopped before
 the tile's verdict, the flow running 22 to 64% slower there.
 
-Release 1.1 ran twice from a clean clone, each time one `make signoff`
-ending with `SIGNOFF PASS pcs_lane` (28 checks) and `SIGNOFF PASS pcs_tile`
-(30 checks) under `--release`, every project check passing and `make
-handoff` with 40 of 40 items: `29d703c` in 3 h 54 min (run record Release
-1.1) and `b691789` in 3 h 9 min (run record Release 1.1, second release
-run), which built the same lane and the same tile, the second run's ECO
-trying threshold-voltage swaps first and falling back to the same 81 hold
-buffers. It is not yet the released design: neither run shows that it fits
-in five hours on the slower machines (the second, scaled by the slower
-machine's ratio on the same work, takes about 5.0 to 6.3 hours there), so
-release 1.0 stays the signed-off release. Release 1.1's tile: setup +4.1 ps,
-hold +5.3 ps, two detailed routes. The flow at `main` differs from
-`b691789` in the tile's global-route hold repair, which is one call under
-its budget again (the rounds that `b691789` added did nothing, see the run
-record), and in comments. What moved against release 1.0 (development run):
+Release 1.1 ran three times from a clean clone, each time one `make
+signoff` ending with `SIGNOFF PASS pcs_lane` (28 checks) and `SIGNOFF PASS
+pcs_tile` (30 checks) under `--release`, every project check passing and
+`make handoff` with 40 of 40 items: `29d703c` in 3 h 54 min (run record
+Release 1.1), `b691789` in 3 h 9 min (run record Release 1.1, second release
+run) and `cb0a60b` in 2 h 3 min (run record Release 1.1, third release
+run). The third run's flow routes the tile in detail once: its tree stage
+takes over most of global route's hold and design-rule repair, the lanes'
+chain ports get their own hold margins, and the ECO mends the routed tile's
+2.8 ps setup miss with five threshold-voltage swaps. Release 1.1 is not yet
+the released design: scaled by the slower machine's ratio on about the same
+work, the third run would take about 4 h 49 min there (4 h 24 min to 5 h 57
+min by the stage taken), so a fit in five hours is not shown beyond doubt,
+and release 1.0 stays the signed-off release. Release 1.1's tile at
+`cb0a60b`: setup +10.3 ps, hold +6.1 ps, one detailed route. What moved
+against release 1.0:
 
-| figure | release 1.0 | 1.1 development run |
-|---|---|---|
-| detailed routes of the lane | two (ECO of 29 cells) | one (nothing to repair as routed) |
-| detailed routes of the tile | two (ECO of 625 cells) | two (ECO of 91 buffers and 10 resized cells, for a setup miss of 19.9 ps and a hold miss of 1.4 ps) |
-| tile setup, worst | +3.2 ps (transmit port path) | +14.1 ps (decoder input arbitration); transmit ports +17.6 ps |
-| tile hold, worst | +2.7 ps | +2.8 ps |
-| lane setup and hold | +40.2 ps, +2.2 ps | +54.9 ps, +0.3 ps |
-| core_clk port skew | 42.1 ps | 22.5 ps |
-| tile placed cells, cell area | 58,121, 8,275 um2 | 60,783, 8,462 um2 |
-| lane placed cells | 24,804 | 26,538 |
-| tile power, IR drop | 166.6 mW, 1.89% | 167.1 mW, 1.46% |
-| tile global route, detailed route, ECO (s) | 2,091, 2,912, 3,083 (8 threads) | 2,243, 1,278, 1,770 (14 threads, another machine) |
+| figure | release 1.0 | 1.1 development run | 1.1 third release run |
+|---|---|---|---|
+| detailed routes of the lane | two (ECO of 29 cells) | one (nothing to repair as routed) | one (nothing to repair as routed) |
+| detailed routes of the tile | two (ECO of 625 cells) | two (ECO of 91 buffers and 10 resized cells, for a setup miss of 19.9 ps and a hold miss of 1.4 ps) | one (5 cells swapped to faster threshold-voltage twins for a setup miss of 2.8 ps as routed) |
+| tile setup, worst | +3.2 ps (transmit port path) | +14.1 ps (decoder input arbitration); transmit ports +17.6 ps | +10.3 ps (decoder syndrome inputs) |
+| tile hold, worst | +2.7 ps | +2.8 ps | +6.1 ps |
+| lane setup and hold | +40.2 ps, +2.2 ps | +54.9 ps, +0.3 ps | +54.9 ps, +0.3 ps |
+| core_clk port skew | 42.1 ps | 22.5 ps | 25.5 ps |
+| tile placed cells, cell area | 58,121, 8,275 um2 | 60,783, 8,462 um2 | 65,980, 8,842 um2 |
+| lane placed cells | 24,804 | 26,538 | 26,538 |
+| tile power, IR drop | 166.6 mW, 1.89% | 167.1 mW, 1.46% | 167.4 mW, 1.55% |
+| tile global route, detailed route, ECO (s) | 2,091, 2,912, 3,083 (8 threads) | 2,243, 1,278, 1,770 (14 threads, another machine) | 1,106, 1,213, 301 (14 threads) |
 
 The lane's rows of `runs/signoff.csv` come from its development build with
-the committed flow (lane B in the run record); the tile's come from the tile
-built against the lane of the previous flow step (lane A), which differs
-from it in the lane's own hold repair and a 15-cell ECO. `tb/pending` is
-empty.
+the committed flow (lane B in the run record Release 1.1, development run);
+the tile's come from a recording run of the development build of the
+committed flow (run D in the run record Release 1.1, third release run).
+`tb/pending` is empty.
 
 RTL freeze is declared at commit `b8ad025`. From there on an RTL change needs
 a reason from a report, a review or a failing test, written in its commit.
@@ -69,7 +70,7 @@ Figures are from the release run (run record Release 1.0) unless a row names
 another run record in [runs/](runs/runs.rst).
 
 | target | specification | measured | run |
-|---|---|---|---|
+|---|---|---|---|---|
 | receive throughput, 8 lanes | at least 1,190 packets per 1,000 cycles | 1,198.3 | Release 1.0 |
 | transmit throughput, 8 lanes | at least 4,750 dwords per 1,000 cycles | 4,800 | Release 1.0 |
 | receive latency, buffer read to port | at most 22 cycles | 22 on every lane at +100 ppm, 0, -2,400 ppm and the spread-spectrum sweep, no buffer overflow or underflow (RTL runs, `make handoff`); 22 in each of the 48 gate-level runs of the final tile netlist that print it (sign-off's gatesim) | Release 1.0 |
@@ -159,42 +160,48 @@ another run record in [runs/](runs/runs.rst).
   tile it mended every shift-mode miss (-4.2 to +3.9 ps) but not func mode's;
   `make signoff` runs the project's checks and the hand-off beside the tile's
   sign-off run.
+- For release 1.1, at `cb0a60b` (run record Release 1.1, third release run):
+  the tile's tree stage repairs hold with a 20 ps margin and design rules
+  with global route's slew margin on placement parasitics, where a buffer
+  costs a small part of what it costs on global-route parasitics, so that
+  global route's hold repair ends inside its budget with every endpoint at
+  its margin; the lanes' receive and transmit chain inputs get 20 ps more
+  hold in the flow's constraints, and the lanes' core chain ports shift
+  mode's budgets; the ECO's swap step mends a setup miss by faster
+  threshold-voltage twins as well, so that the tile is routed in detail
+  once; `make signoff` runs the planted faults beside the project's checks.
 
 ## Open
 
-- Release 1.1 does not show a fit in five hours on the slower machines: its
-  second run took 3 h 9 min here, about 5.0 to 6.3 hours scaled by the
-  slower machine's ratio on the same work (run record Release 1.1, second
-  release run). The critical path is the tile's global route (3,050 s) and
-  its second detailed route (ECO stage 1,671 s), then the project's checks
-  after the tile's final database, which run one after the other and outlast
-  the tile's sign-off run beside them by 17 minutes.
-- The tile is still routed in detail twice after three attempts at the hold
-  residue. What remains are func-mode misses (-7.6 and -7.4 ps as routed) at
-  the lanes' receive and transmit scan inputs, driven from the tile's ports:
-  the lane's view asks about 74 ps of hold there, and their hold buffers are
-  already RVT, so no swap mends them. A margin of their own for those 16
-  port paths at global route, or hold delay inside the lane behind those
-  pins, was not tried.
-- The tile's global-route hold repair takes 1,690 s, about 2,700 of its
-  endpoints lying between +5.6 ps and the 15 ps margin at about 0.5 s each;
-  a lower margin where routing moves hold little was not tried. The records
-  Tile clock trees and Tile closure read this repair's progress table as
-  passes without gain; its rows are endpoints of one pass (a note says so
-  there; those runs were not repeated).
-- The margins: tile setup +4.1 ps and hold +5.3 ps, against an aim of +15
-  and +5 ps (setup limited by the transmit port paths, which the hold buffers
-  take back to +0.7 ps at global route, and by the ECO's second route); lane
-  hold +0.3 ps at FF.
+- Release 1.1 does not show a fit in five hours on the slower machines
+  beyond doubt: its third run took 2 h 3 min here, about 4 h 49 min scaled
+  by the slower machine's summed ratio on the same-work stages, 4 h 24 min
+  to 5 h 57 min by the stage taken (run record Release 1.1, third release
+  run); every ratio puts it inside six hours. About 20 minutes more cut here
+  would bring even the largest ratio inside: the hand-off waits for all of
+  the project's checks though it takes only the scan check's chain order
+  (it ends the run 4.4 minutes after the tile's sign-off run), and the
+  tile's placement waits 12.5 minutes for the lane's views.
+- Tile setup +10.3 ps against the aim of +15 ps. At global route the worst
+  setup path is a transmit port path (`ltx_valid2` to
+  `u_tx_relay2.skid_payload[29]`, +3.6 ps estimated, hold buffers on it);
+  after routing, the decoder's syndrome inputs (`u_rs_decoder.input_syndrome`)
+  read -2.8 ps, which the ECO's swaps took to +10.3 ps. Hold +6.1 ps meets
+  its aim of +5 ps; lane hold +0.3 ps at FF.
+- The tree stage's hold margin of 20 ps costs area: the tile's cell area is
+  8,841.5 um2 against 8,540.6 um2 in the first two release runs of 1.1
+  (10,212 hold buffers at the tree stage against 5,785, and 901 at global
+  route against 3,082), and its hold repair ends with `RSZ-0064`, leaving
+  some endpoints short (global route's repair mends them).
 - The transmit port registers sit beside their pins, at the mean clock
   arrival, so their hold still comes from buffers; leaves about 25 ps early
   for them were not tried.
 - The lane's flow constraints take about 260 s to read at global route and
-  about 130 s after the tree, on the critical path: each of their four
-  `at_mean_arrival` calls measures every register's clock arrival.
-- `runs/signoff.csv` keeps the tile rows of the release 1.1 development run;
-  both release runs passed `record` against them, and no recording run was
-  made of the release build.
+  about 130 s after the tree: each of their four `at_mean_arrival` calls
+  measures every register's clock arrival.
+- The records Tile clock trees and Tile closure read the global-route hold
+  repair's progress table as passes without gain; its rows are endpoints of
+  one pass (a note says so there; those runs were not repeated).
 - Nothing holds the cells on the SRAMs' pins (the regions that the placer
   ignored are gone); the farthest lies 169.9 um from its SRAM's pin edge.
   The SRAMs face their logic because every bank's logic lies west of it.
