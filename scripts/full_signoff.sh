@@ -119,14 +119,14 @@ else
   failed+=(flow_pcs_tile)
 fi
 
-# the tile's check 'levels' reads the lane's report from its run; the project's checks and the hand-off,
-# which read only the flow's results, go on beside it on the cores that it leaves
-release_run pcs_tile -j 10 &
+# the tile's check 'levels' reads the lane's report from its run; the project's checks, their planted
+# faults and the hand-off, which read only the flow's results, go on beside it on the cores that it leaves
+# (about three: alone at -j 14 the run kept 12.5 cores busy on average, in 19 min)
+release_run pcs_tile -j 12 &
 tile_signoff_job=$!
 
-# the project's own checks and their planted faults, each with one line a check; the planted faults,
-# whose work folders are their own, go on beside the checks, and the hand-off, which takes the chain
-# order that the scan check writes, follows the checks
+# the project's own checks and their planted faults, each with one line a check, and the hand-off, which
+# reads only the flow's results, go on side by side, each in work folders of its own
 results_of() {
   if [ "$1" = scripts-faults ]; then
     echo build/scripts/faults/checks/results.txt
@@ -155,11 +155,14 @@ judge_checks() {
 rm -f "$(results_of scripts-signoff)" "$(results_of scripts-faults)"
 quiet_part scripts-faults make --no-print-directory scripts-faults &
 faults_job=$!
+# the views, constraints, pin order and reports that chip integration takes
+quiet_part handoff make --no-print-directory handoff "HANDOFF_RUN=${HANDOFF_RUN:-signoff-$(date -u '+%Y%m%dT%H%MZ')}" &
+handoff_job=$!
 part scripts-signoff make --no-print-directory scripts-signoff
 judge_checks scripts-signoff $?
 
-# the views, constraints, pin order and reports that chip integration takes
-if part handoff make --no-print-directory handoff "HANDOFF_RUN=${HANDOFF_RUN:-signoff-$(date -u '+%Y%m%dT%H%MZ')}"; then
+wait "$handoff_job"
+if [ "$(cat "$logs/handoff.status" 2>/dev/null)" = 0 ]; then
   record handoff "pass, $(grep -E '^handoff: [0-9]+ of' "$logs/handoff.log" | tail -n 1)"
 else
   record handoff "FAIL, see $logs/handoff.log"

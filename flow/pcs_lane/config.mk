@@ -69,6 +69,13 @@ export PCS_ECO_HOLD_MARGIN = 5
 export PCS_ECO_SETUP_MARGIN = 10
 export PCS_ECO_BUFFER_PERCENT = 1.5
 
+# final
+# the stock final report's drop analysis is left out: it feeds the grid over every top strap, which the
+# sign-off's drop check replaces with the bump sources, and nothing of the project reads it; on the tile
+# it took about 150 s of the final stage (run record Release 1.1, third release run)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+
 # abstract
 # a view a corner, the typical one for sign-off
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES)

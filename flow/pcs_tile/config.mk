@@ -124,6 +124,12 @@ export PCS_ECO_SETUP_MARGIN = 10
 export PCS_ECO_PORT_MARGIN = 15
 export PCS_ECO_BUFFER_PERCENT = 2
 
-# final: the lane's routed layout goes into the tile's; the SRAM model has no layout
+# final
+# the stock final report's drop analysis is left out: it feeds the grid over every top strap, which the
+# sign-off's drop check replaces with the bump sources, and nothing of the project reads it; on the tile
+# it took about 150 s of the final stage (run record Release 1.1, third release run)
+export PWR_NETS_VOLTAGES =
+export GND_NETS_VOLTAGES =
+# the lane's routed layout goes into the tile's; the SRAM model has no layout
 export ADDITIONAL_GDS = $(LANE_DIR)/6_final.gds
 export GDS_ALLOW_EMPTY = fakeram_32x46

@@ -71,6 +71,14 @@ route_threads=10
 if [ "$level" = pcs_tile ]; then
   route_threads=14
 fi
+# threads of global route, whose pin access is most of its multi-threaded work: the lane's runs beside the
+# tile's floorplan and placement (four threads), the tile's after or beside the end of the lane's sign-off
+# run (-j 6); at these the lane's global route wrote the same database as at four threads, and the tile's
+# the same DEF and route guides, which routed to the same database (run record Release 1.1, fourth release run)
+grt_threads=8
+if [ "$level" = pcs_tile ]; then
+  grt_threads=10
+fi
 
 # from its clock tree on, the tile times the lanes by the routed lane's views, whose clock-to-output is
 # 25 to 48 ps shorter than that of the views from the lane's tree stage, so that the tree, the repairs
@@ -80,6 +88,25 @@ lane_views() {
     orfs+=(PCS_LANE_VIEWS=1)
     inputs+=(build/pcs_lane/views/pcs_lane_slow.lib build/pcs_lane/views/pcs_lane_fast.lib)
   fi
+}
+
+# sessions side by side, each given as one command line of words without spaces; each one's output goes
+# to its own file in the build folder, and the end of it is shown for any that failed
+together() {
+  local pids=() outs=() failed=0 i
+  for i in "$@"; do
+    outs+=("$build/$stage.$(echo "$i" | tr -c 'A-Za-z0-9_.\n' _ | cut -c1-80).out")
+    $i > "${outs[-1]}" 2>&1 &
+    pids+=($!)
+  done
+  for i in "${!pids[@]}"; do
+    if ! wait "${pids[$i]}"; then
+      echo "$level $stage: '${*:i+1:1}' failed, last lines of ${outs[$i]}:" >&2
+      tail -n 20 "${outs[$i]}" >&2
+      failed=1
+    fi
+  done
+  return $failed
 }
 
 case $stage in
@@ -119,6 +146,7 @@ case $stage in
     section="global route"
     inputs=($build/cts.odb $build/cts.sdc constraints/${level}_*.sdc flow/scripts/pre_global_route.tcl
       flow/scripts/post_global_route.tcl flow/scripts/stage_report.tcl flow/scripts/tree_report.tcl)
+    orfs+=(NUM_CORES=$grt_threads)
     if [ "$level" = pcs_tile ]; then
       inputs+=(flow/scripts/grt_repair.tcl flow/scripts/trunk_*.tcl)
     fi
@@ -238,10 +266,14 @@ case $stage in
     "${orfs[@]}" do-cts
     cp "$results/4_cts.odb" "$build/cts.odb"
     cp "$results/4_cts.sdc" "$build/cts.sdc"
-    for sdc in constraints/${level}_func.sdc constraints/${level}_shift.sdc; do
-      PCS_DB=$PWD/$build/cts.odb PCS_MODE_SDC=$PWD/$sdc PCS_REPORT=$PWD/$build/cts.rpt "${orfs[@]}" \
-        RUN_SCRIPT=$PWD/$report_script RUN_LOG_NAME_STEM=4_2_report_$(basename $sdc .sdc) run
-    done
+    # the two modes' reports side by side, each to a file of its own, then in this order into cts.rpt
+    tree_report() {
+      PCS_DB=$PWD/$build/cts.odb PCS_MODE_SDC=$PWD/constraints/${level}_$1.sdc PCS_REPORT=$PWD/$build/cts_$1.rpt "${orfs[@]}" \
+        RUN_SCRIPT=$PWD/$report_script RUN_LOG_NAME_STEM=4_2_report_${level}_$1 run
+    }
+    rm -f "$build/cts_func.rpt" "$build/cts_shift.rpt"
+    together "tree_report func" "tree_report shift"
+    cat "$build/cts_func.rpt" "$build/cts_shift.rpt" > "$build/cts.rpt"
     ;;
   grt)
     cp "$build/cts.odb" "$results/4_cts.odb"
@@ -297,11 +329,17 @@ case $stage in
         {for (i = 1; i <= NF; i++) if ($i == "setup" || $i == "hold") {found++; if ($(i + 1) + 0 < 0) missed = 1}}
         END {print (found != 4 ? "missing" : missed ? "missed" : "met")}'
     }
+    # sessions that only measure (PCS_ECO_BUFFER_PERCENT=0) change nothing, so both modes' measurements of
+    # one database run side by side, with the route threads shared between them
+    half_threads=$(( route_threads / 2 ))
+    measure() {
+      eco "$1" "$2" "$3" eco.spef "$4" PCS_ECO_BUFFER_PERCENT=0 NUM_CORES=$half_threads "${@:5}"
+    }
     eco extract route.odb eco_extract.odb eco.spef ""
     # each mode's session also writes the setup slack at every cell's outputs, which the other mode's
     # threshold-voltage swaps must keep
-    eco shift eco_extract.odb eco_measure_shift.odb eco.spef _measure PCS_ECO_BUFFER_PERCENT=0 PCS_ECO_SLACKS=$PWD/$build/eco_slacks_shift.txt
-    eco func eco_measure_shift.odb eco_measure_func.odb eco.spef _measure PCS_ECO_BUFFER_PERCENT=0 PCS_ECO_SLACKS=$PWD/$build/eco_slacks_func.txt
+    together "measure shift eco_extract.odb eco_measure_shift.odb _measure PCS_ECO_SLACKS=$PWD/$build/eco_slacks_shift.txt" \
+      "measure func eco_extract.odb eco_measure_func.odb _measure PCS_ECO_SLACKS=$PWD/$build/eco_slacks_func.txt"
     grep -h "FLW-0952" "$logs"/5_4_eco_shift_measure.log "$logs"/5_4_eco_func_measure.log | sed 's/^/eco: as routed, /'
     measured=$(verdict _measure)
     echo "eco: as routed, timing $measured"
@@ -321,8 +359,8 @@ case $stage in
            PCS_ECO_SWAP_LOG=$PWD/$build/eco_swaps_shift.txt &&
          eco func eco_swap_shift.odb eco_swap.odb eco.spef _swap PCS_ECO_SWAP_OTHER=$PWD/$build/eco_slacks_shift.txt \
            PCS_ECO_SWAP_LOG=$PWD/$build/eco_swaps_func.txt &&
-         eco shift eco_swap.odb eco_swap_check_shift.odb eco.spef _swap_check PCS_ECO_BUFFER_PERCENT=0 &&
-         eco func eco_swap_check_shift.odb eco_swap_check_func.odb eco.spef _swap_check PCS_ECO_BUFFER_PERCENT=0; then
+         together "measure shift eco_swap.odb eco_swap_check_shift.odb _swap_check" \
+           "measure func eco_swap.odb eco_swap_check_func.odb _swap_check"; then
         grep -h "FLW-0973" "$logs"/5_4_eco_shift_swap.log "$logs"/5_4_eco_func_swap.log | sed 's/^/eco: /'
         grep -h "FLW-0952" "$logs"/5_4_eco_shift_swap_check.log "$logs"/5_4_eco_func_swap_check.log | sed 's/^/eco: after the swaps, /'
         swap_verdict=$(verdict _swap_check)
@@ -358,8 +396,10 @@ case $stage in
       cp "$reports/eco_drc.rpt" "$build/eco_drc.rpt"
       # the rerouted result extracted again and measured in each mode, without repair
       eco extract eco.odb eco_check.odb eco_check.spef _check
-      eco shift eco_check.odb eco_check_shift.odb eco_check.spef _check PCS_ECO_BUFFER_PERCENT=0
-      eco func eco_check_shift.odb eco_check_func.odb eco_check.spef _check PCS_ECO_BUFFER_PERCENT=0
+      check() {
+        eco "$1" eco_check.odb "eco_check_$1.odb" eco_check.spef _check PCS_ECO_BUFFER_PERCENT=0 NUM_CORES=$half_threads
+      }
+      together "check shift" "check func"
       grep -h "FLW-0952" "$logs"/5_4_eco_shift_check.log "$logs"/5_4_eco_func_check.log | sed 's/^/eco: re-extracted, /'
     fi
     cp "$build/route.sdc" "$build/eco.sdc"
@@ -376,18 +416,22 @@ case $stage in
   abstract)
     # the tile is built on views of the lane after its tree, one corner a session, or every view gets
     # the slow corner's clock-to-output
-    for corner in slow typical fast; do
-      PCS_DB=$PWD/$build/cts.odb PCS_OUT=$PWD/$build PCS_LEF=$PWD/$build/pcs_lane.lef "${orfs[@]}" CORNERS=$corner \
-        RUN_SCRIPT=$PWD/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$corner run
-    done
+    # the corners' sessions side by side
+    view() {
+      PCS_DB=$PWD/$build/cts.odb PCS_OUT=$PWD/$build PCS_LEF=$PWD/$build/pcs_lane.lef "${orfs[@]}" CORNERS=$1 \
+        RUN_SCRIPT=$PWD/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=abstract_$1 run
+    }
+    together "view slow" "view typical" "view fast"
     ;;
   views)
     # sign-off views of the tile from the routed lane and its extracted parasitics
     mkdir -p "$build/views"
-    for corner in slow typical fast; do
+    # the corners' sessions side by side
+    view() {
       PCS_DB=$PWD/$build/6_final.odb PCS_SPEF=$PWD/$build/6_final.spef PCS_OUT=$PWD/$build/views PCS_LEF=$PWD/$build/views/pcs_lane.lef \
-        "${orfs[@]}" CORNERS=$corner RUN_SCRIPT=$PWD/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_$corner run
-    done
+        "${orfs[@]}" CORNERS=$1 RUN_SCRIPT=$PWD/flow/scripts/abstract.tcl RUN_LOG_NAME_STEM=views_$1 run
+    }
+    together "view slow" "view typical" "view fast"
     # the abstract that the tile was placed against must equal the routed lane's
     flow/checks/same_abstract.sh "$build/pcs_lane.lef" "$build/views/pcs_lane.lef"
     ;;
