@@ -292,4 +292,6 @@ Open
   repair mends.
 - The hand-off waits for all of ``scripts-signoff``, though it takes only
   the chain order that the scan check writes; it ends the run 4.4 minutes
-  after the tile's sign-off run.
+  after the tile's sign-off run. (Note added with the run record Release
+  1.1, fourth release run: no item of the hand-off reads the chain order,
+  so it had no reason to wait, and it now starts with the checks.)

@@ -30,6 +30,8 @@ run                                    level       stage reached    WNS (ps)  TN
 `Release 1.1, second release run`_     pcs_tile    GDS, ECO         0 (+4)    0       +5.3        0      0             8,541
 `Release 1.1, third release run`_      pcs_lane    GDS              0 (+55)   0       +0.3        0      0             4,053
 `Release 1.1, third release run`_      pcs_tile    GDS, ECO swaps   0 (+10)   0       +6.1        0      0             8,842
+`Release 1.1, fourth release run`_     pcs_lane    GDS              0 (+55)   0       +0.3        0      0             4,053
+`Release 1.1, fourth release run`_     pcs_tile    GDS, ECO swaps   0 (+10)   0       +6.1        0      0             8,842
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
@@ -38,8 +40,10 @@ levels`_, `Bench and mutants`_, `Lane clock tree and global route`_, `Coverage`_
 `Tile closure`_, `Release 1.0`_, `Release 1.0, repeated`_, `Release 1.1,
 development run`_, whose lane rows are its lane A (routed twice) and lane B
 (the committed flow, routed once), `Release 1.1`_, `Release 1.1, second
-release run`_ and `Release 1.1, third release run`_, whose tile row's ECO is
-five threshold-voltage swaps and no second route. The repeated tile row gives the ECO's own figures on its re-extracted routes,
+release run`_, `Release 1.1, third release run`_, whose tile row's ECO is
+five threshold-voltage swaps and no second route, and `Release 1.1, fourth
+release run`_, which rebuilt the third run's databases byte for byte in less
+time. The repeated tile row gives the ECO's own figures on its re-extracted routes,
 since that run's sign-off of the tile was stopped before its verdict.
 The global-route rows have propagated clocks and global-route parasitics, and
 the GDS rows are the sign-off command's own figures (extracted parasitics,
@@ -60,3 +64,4 @@ worst of every mode and corner).
 .. _Release 1.1: release_1_1.rst
 .. _Release 1.1, second release run: release_1_1_second.rst
 .. _Release 1.1, third release run: release_1_1_third.rst
+.. _Release 1.1, fourth release run: release_1_1_fourth.rst
