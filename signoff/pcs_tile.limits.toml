@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 34000
+cells = 88000
 related_clocks = [["core_clk", "cfg_clk"]]
 
 [limits]
