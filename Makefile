@@ -25,3 +25,4 @@ model:
 
 include scripts/signoff.mk
 include scripts/handoff.mk
+include eco/eco.mk

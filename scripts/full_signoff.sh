@@ -89,6 +89,9 @@ fi
 
 quiet_part flow_pcs_lane flow LEVEL=pcs_lane final views &
 lane_job=$!
+# the patched copy of the sources and its synthesis, on the lane's abstract, beside the tile's placement
+quiet_part eco_synth make --no-print-directory eco-synth-only &
+eco_synth_job=$!
 tile_ok=1
 part flow_pcs_tile_place flow LEVEL=pcs_tile place || tile_ok=0
 wait "$lane_job"
@@ -119,20 +122,34 @@ else
   failed+=(flow_pcs_tile)
 fi
 
-# the tile's check 'levels' reads the lane's report from its run; the project's checks, their planted
-# faults and the hand-off, which read only the flow's results, go on beside it on the cores that it leaves
-# (about three: alone at -j 14 the run kept 12.5 cores busy on average, in 19 min)
-release_run pcs_tile -j 12 &
+# the tile's check 'levels' reads the lane's report from its run; the ECO of release 1.2 starts from the
+# routed tile beside it, and the project's checks, their planted faults and the hand-off follow the ECO
+release_run pcs_tile -j 8 &
 tile_signoff_job=$!
+wait "$eco_synth_job"
+eco_ok=0
+if [ "$(cat "$logs/eco_synth.status" 2>/dev/null)" = 0 ] && [ $tile_ok -eq 1 ] && part eco make --no-print-directory eco; then
+  record "eco pcs_tile_lock_lost" "pass (final)"
+  eco_ok=1
+else
+  record "eco pcs_tile_lock_lost" "FAIL, see $logs/eco_synth.log and $logs/eco.log"
+  failed+=(eco)
+fi
+if [ $eco_ok -eq 1 ]; then
+  release_run pcs_tile_lock_lost -j 6 &
+  eco_signoff_job=$!
+else
+  eco_signoff_job=""
+fi
 
 # the project's own checks and their planted faults, each with one line a check, and the hand-off, which
 # reads only the flow's results, go on side by side, each in work folders of its own
 results_of() {
-  if [ "$1" = scripts-faults ]; then
-    echo build/scripts/faults/checks/results.txt
-  else
-    echo build/scripts/checks/results.txt
-  fi
+  case $1 in
+    scripts-faults) echo build/scripts/faults/checks/results.txt ;;
+    eco-scripts) echo build/scripts/eco/checks/results.txt ;;
+    *) echo build/scripts/checks/results.txt ;;
+  esac
 }
 judge_checks() {
   local target=$1 status=$2
@@ -152,9 +169,11 @@ judge_checks() {
     lines+=("  no results in $results")
   fi
 }
-rm -f "$(results_of scripts-signoff)" "$(results_of scripts-faults)"
+rm -f "$(results_of scripts-signoff)" "$(results_of scripts-faults)" "$(results_of eco-scripts)"
 quiet_part scripts-faults make --no-print-directory scripts-faults &
 faults_job=$!
+quiet_part eco-scripts make --no-print-directory eco-scripts &
+eco_scripts_job=$!
 # the views, constraints, pin order and reports that chip integration takes
 quiet_part handoff make --no-print-directory handoff "HANDOFF_RUN=${HANDOFF_RUN:-signoff-$(date -u '+%Y%m%dT%H%MZ')}" &
 handoff_job=$!
@@ -172,8 +191,15 @@ fi
 wait "$faults_job"
 judge_checks scripts-faults "$(cat "$logs/scripts-faults.status" 2>/dev/null || echo 'not run')"
 
+wait "$eco_scripts_job"
+judge_checks eco-scripts "$(cat "$logs/eco-scripts.status" 2>/dev/null || echo 'not run')"
+
 wait "$tile_signoff_job"
 judge_signoff release_pcs_tile
+if [ -n "$eco_signoff_job" ]; then
+  wait "$eco_signoff_job"
+fi
+judge_signoff release_pcs_tile_lock_lost
 
 if [ ${#failed[@]} -gt 0 ] || [ $signed -eq 0 ]; then
   verdict="not signed off"
@@ -189,10 +215,10 @@ fi
   printf '%s\n' "${lines[@]}"
   echo
   echo "wall time $(( $(date +%s) - started )) s; stage seconds (a stage that was up to date keeps its earlier figure):"
-  for level in pcs_lane pcs_tile; do
-    for stage in synth floorplan place cts abstract grt route eco final views; do
+  for level in pcs_lane pcs_tile pcs_tile_lock_lost; do
+    for stage in synth floorplan place cts abstract grt route eco final views source edit check; do
       if [ -f "build/$level/$stage.seconds" ]; then
-        printf '  %-9s %-10s %6s\n' "$level" "$stage" "$(cat "build/$level/$stage.seconds")"
+        printf '  %-18s %-10s %6s\n' "$level" "$stage" "$(cat "build/$level/$stage.seconds")"
       fi
     done
   done

@@ -9,17 +9,19 @@ handoff_code_slow := SS
 handoff_code_typical := TT
 handoff_code_fast := FF
 
-.PHONY: handoff handoff-items handoff-faults
+.PHONY: handoff-views handoff-items handoff-faults
 
 # items are built by a second make, two at a time and each one even when another failed; the manifest
-# then fails the target on any missing or empty item or failed check
-handoff:
+# then fails the target on any missing or empty item or failed check; make handoff runs this on the tile
+# of the current release (eco/eco.mk)
+HANDOFF_TILE ?= release 1.1, the tile built by the flow in build/pcs_tile
+handoff-views:
 	@test -n "$(HANDOFF_DIR)" || { echo "FAIL HANDOFF_DIR is empty"; exit 1; }
 	@rm -rf $(addprefix $(HANDOFF_DIR)/,pcs_lane pcs_tile constraints pins reports manifest.txt) $(HANDOFF_WORK)
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)/logs
 	-@$(MAKE) --no-print-directory -k -j$(HANDOFF_JOBS) -f $(firstword $(MAKEFILE_LIST)) handoff-items \
 	  HANDOFF_DIR=$(HANDOFF_DIR) HANDOFF_WORK=$(HANDOFF_WORK)
-	@HANDOFF_RUN=$(HANDOFF_RUN) scripts/handoff/manifest.py --dir $(HANDOFF_DIR) --run $(HANDOFF_RUN)
+	@HANDOFF_RUN=$(HANDOFF_RUN) scripts/handoff/manifest.py --dir $(HANDOFF_DIR) --run $(HANDOFF_RUN) --tile "$(HANDOFF_TILE)"
 
 # a step's output goes to its log and a failed step shows the end of it; a failed item is deleted, while
 # a check's report stays with its verdict for the manifest

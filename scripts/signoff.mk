@@ -31,11 +31,13 @@ FAULT_CHECKS = faults-scan-shift-rx-mux faults-scan-shift-no-lockup faults-reset
 signoff:
 	scripts/full_signoff.sh
 
-# a whole sign-off run of each level on what is built, renewing its rows of runs/signoff.csv, after a
-# change that moves the figures; the lane's first, since the tile's check 'levels' reads its report
+# a whole sign-off run of each level and of the ECO tile on what is built, renewing its rows of
+# runs/signoff.csv, after a change that moves the figures; the lane's first, since the tiles' check 'levels'
+# reads its report
 record:
 	signoff run signoff/pcs_lane.toml --record
 	signoff run signoff/pcs_tile.toml --record
+	signoff run signoff/pcs_tile_lock_lost.toml --record
 
 # Every check runs even when an earlier one fails, and the target fails at the end if any did.
 # A check passes only when it exits 0 and its last verdict line is a PASS.

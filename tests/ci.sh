@@ -32,6 +32,11 @@ step model python3 -m pytest -q -p no:cacheprovider model/
 step lane_function signoff run signoff/pcs_lane.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_lane"
 step tile_function signoff run signoff/pcs_tile.toml --only lock,design,bench,coverage,mutants --out "$out/signoff_tile"
 
+# release 1.2's patched copy of the sources, its bench at the top and its register bench
+step eco_source make eco-source
+step eco_function signoff run signoff/pcs_tile_lock_lost.toml --only lock,design,bench --out "$out/signoff_eco"
+step eco_register_bench make eco-register-bench
+
 # lane through placement, with the flow's own stops on constraints, macros and supplies
 step lane_place make pcs_lane-place
 step lane_layout flow/checks/check_layout.sh pcs_lane

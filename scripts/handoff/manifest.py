@@ -62,6 +62,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--run", default="local")
+    parser.add_argument("--tile", default="", help="which tile the tile's views come from")
     options = parser.parse_args()
     folder = Path(options.dir)
     items = expected_items()
@@ -116,6 +117,8 @@ def main():
     with open(folder / "manifest.txt", "w") as manifest:
         manifest.write(f"commit {revision}" + (f" ({changes} files changed or untracked)" if changes else "") +
                        f", run {options.run}\n")
+        if options.tile:
+            manifest.write(f"tile: {options.tile}\n")
         manifest.write("the flow stores no commit with its results: a copied item names its stage and that stage's input "
                        "fingerprint (build/LEVEL/STAGE.hash); the commit and run are those of the collection\n")
         manifest.write("parasitics: the kit has one set of extraction rules (rcx_patterns.rules, one density model), so "
