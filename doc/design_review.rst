@@ -200,3 +200,92 @@ Second review
 
 Finding 16 is rated serious because packets built from noise reach the link
 layer as good data.
+
+Release 1.2 review
+------------------
+
+Release 1.2 adds the ``LOCK_LOST`` register (Diadem-PCS interface, Release
+1.2 adds one register) as a functional change on release 1.1's routed tile.
+The change was reviewed before its layout work from the requirements, the
+specification and the RTL and interface change alone. The review worked the
+cases through the RTL cycle by cycle and showed each finding in a unit
+simulation of ``cfg_regs`` and the eight ``lane_stats`` blocks. The
+cases that showed no fault are listed below the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 9 34 19
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by, and result
+   * - 17
+     - ``axi_collide`` still read ``0x00C`` among its unmapped addresses and
+       expected DECERR, so the bench failed on the change, and no run read
+       ``LOCK_LOST``. A change in which the bit was never set passed four
+       runs.
+     - serious
+     - The unmapped list takes ``0x00E`` in place of ``0x00C``. Seven runs
+       gained ``LOCK_LOST`` cases written from the interface text, every run
+       compares the register at its end, and a register bench covers the
+       saturated counter.
+     - All twelve runs and the register bench (run record Release 1.2)
+   * - 18
+     - The text said that a clear never removes a loss that a read on or before
+       the write's edge did not show. A read captured at edge 426, a loss at
+       428 and a clear whose strobe rose at 438 left the bit clear, with the
+       loss shown by no read.
+     - moderate
+     - The text now says that a clear removes every loss of its bits up to one
+       core cycle after the write takes effect, and that firmware that writes
+       back only the bits that it read as 1 never clears a bit that it read as
+       0.
+     - ``axi_collide`` (read and clear on one edge across a loss) and the
+       register bench's sweep of the loss over 16 core cycles
+   * - 19
+     - The text gave no edge on which a write takes effect or a read is
+       captured. With AW and W accepted on edge H the clear lands on H+3,
+       while a reader of the AXI4-Lite section would expect losses on H and
+       H+1 to survive.
+     - moderate
+     - The text counts edges from the later handshake: strobe on H+2, clear
+       on H+3, response on H+6, read data on the first cfg_clk edge after the
+       AR handshake. The order of requests gives each case by edge.
+     - Register bench edge sweep, on both cfg_clk phases
+   * - 20
+     - A write whose strobe had reached the core side before a cfg reset took
+       effect, and its response was lost. The cfg reset row reads as if
+       outstanding transfers had no effect.
+     - minor
+     - The text states it, as for ``LANE_ENABLE`` in release 1.1, and asks
+       firmware to read the register again after a cfg reset.
+     - Shown in the review's unit simulation only; no bench run cuts a clear
+       with the cfg reset
+   * - 21
+     - The map said bit i shows that lane i lost codeword lock. A receive
+       reset or a disable of a locked lane drops lock without a counted loss
+       and sets no bit.
+     - minor
+     - The map now says a loss counted by ``LOCK_LOSSES<i>``, and the text
+       says that lock dropped by a receive reset or a disable sets no bit.
+     - ``reset_rx`` and ``lane_enable``
+   * - 22
+     - The core reset rows of the specification and of the integration notes
+       did not name the new register.
+     - minor
+     - Both rows name ``LOCK_LOST`` as release 1.2's.
+     - ``reset_core``
+
+The cases that showed no fault: a loss on each core edge around a clear; the
+read in the cycle of a loss; a write and a read of ``0x00C`` on one edge;
+strobes of ``4'hE`` and ``4'h0``; reads and writes of the neighbouring
+addresses (``0x008``, ``0x00D`` to ``0x010``, ``0x01C``, ``0x20C``, ``0x80C``);
+a loss at a saturated counter; a disabled lane and its clock gate, since
+``lane_stats`` and ``cfg_regs`` run on the ungated core clock; each reset alone
+(core, cfg, a lane's receive and transmit resets) and an access in the first
+cycle after each; a core reset that cuts a write; and the scan effect of eight
+more flops on a top core chain. The testbench was written from the interface
+text by its own author, who found one more gap: the text did not say that the
+bit and the counter take a loss on the same edge, which it now says.

@@ -161,8 +161,8 @@ reset             synchronized  effect
                                 transfers. Registers and traffic are not affected.
 ``core_rst_n``    core_clk      Resets the core domain of the top and of every
                                 lane. Every lane is disabled, counters and delay
-                                registers clear, and a pending AXI4-Lite response
-                                is kept.
+                                registers clear (with ``LOCK_LOST`` in release
+                                1.2), and a pending AXI4-Lite response is kept.
 ``rx_rst_n<i>``   rx_clk<i>     Resets lane i's receive path and its codeword
                                 lock. Codewords already in the top are still
                                 delivered.

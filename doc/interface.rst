@@ -138,6 +138,68 @@ Every other address is unmapped. Unused register bits read zero.
 strobe bit set to an RC register clears it. ``LOCK_STATUS`` bits are low for a
 disabled lane.
 
+Release 1.2 adds one register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The map above is release 1.1's, in which ``0x00C`` is unmapped and answers
+DECERR. Release 1.2 maps it, and every other address stays as above:
+
+===================  =====================  ======  =============================================
+address              name                   access  content
+===================  =====================  ======  =============================================
+``0x00C``            ``LOCK_LOST``          RW1C    bit i: a codeword lock loss counted by
+                                                    ``LOCK_LOSSES<i>`` since the bit was last
+                                                    cleared; bits 31:8 read zero
+===================  =====================  ======  =============================================
+
+Bit i is set by every codeword lock loss that ``LOCK_LOSSES<i>`` counts, on
+the core_clk edge on which the counter takes it, including a loss that finds
+the counter at ``16'hFFFF``. Lock dropped by a
+lane's receive reset or by a disable is not a counted loss and sets no bit.
+The register lets the link layer find the lanes that lost lock with one read,
+and clear them by lane.
+
+* A write with ``s_axi_wstrb[0]`` set clears each bit i for which
+  ``s_axi_wdata[i]`` is 1. The other bits keep their values.
+* A write with ``s_axi_wstrb[0]`` clear has no effect and is answered OKAY.
+  ``s_axi_wdata[31:8]`` and ``s_axi_wstrb[3:1]`` are ignored.
+* The bits keep their values while a lane is disabled and can be cleared then.
+  A disabled lane takes no lock loss.
+* A clear of ``LOCK_LOSSES<i>`` leaves ``LOCK_LOST`` unchanged, and a clear of
+  ``LOCK_LOST`` leaves the counters unchanged.
+* ``LOCK_LOST`` is reset to zero by the core reset. A reset of ``cfg_rst_n``
+  alone, and a lane's receive or transmit reset, leave it unchanged. A write
+  whose strobe reached the core side before a cfg reset takes effect, although
+  its response is lost, so firmware reads the register again after a cfg reset.
+
+Edges are counted in core_clk cycles from edge H, the cfg_clk edge on which the
+later of a write's AW and W handshakes takes place. The write strobe rises on
+the next cfg_clk edge, H+2, the clear is applied on edge H+3, and
+``s_axi_bvalid`` rises on edge H+6. A read's data is captured on the first
+cfg_clk edge after its AR handshake, and shows the value that the register had
+before that edge. A loss taken on edge E is in the register from edge E on.
+
+* A loss taken on edge H+1 or earlier is removed by a clear of its bit.
+* A loss taken on edge H+2 or H+3 leaves its bit set, as the counters count an
+  event that meets a clear.
+* A read captured on edge H+2 shows the value before the clear, and a read
+  captured on H+4 or later shows the clear.
+
+A clear removes every loss of its bits taken up to edge H+1, including one
+taken after an earlier read. Firmware that writes back only the bits that it
+read as 1 never clears a bit that it read as 0.
+
+Requests that meet on ``LOCK_LOST``:
+
+==============================================  ==================================================
+requests                                        outcome
+==============================================  ==================================================
+lock loss on edge H+2 or H+3 of a clear         bit is set
+lock loss on the capture edge of a read         read shows the value before the loss
+write and read captured on edge H+2             read shows the value before the write
+clear of one bit, loss on another               cleared bit is 0, the other bit is set
+==============================================  ==================================================
+
 Counters
 ~~~~~~~~
 
