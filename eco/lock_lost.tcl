@@ -17,6 +17,12 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+proc distance {a b} {
+  lassign $a ax ay
+  lassign $b bx by
+  return [expr {abs($ax - $bx) + abs($ay - $by)}]
+}
+
 proc driver_of {net} {
   foreach iterm [$net getITerms] {
     if {[$iterm isOutputSignal]} {
@@ -140,37 +146,6 @@ foreach entry $eco_registers {
 }
 
 utl::info FLW 1315 "Registers rewired."
-# a register or port net that the cones load more than once gets a buffer of its own beside its driver,
-# so that the repair can buffer the new loads while the routed net keeps its wires with one load more
-set taps 0
-dict for {name unused} $touched {
-  if {[dict exists $created $name]} {
-    continue
-  }
-  set net [$block findNet $name]
-  set new_loads {}
-  foreach iterm [loads_of $net] {
-    if {![dict exists $original [[$iterm getInst] getName]]} {
-      lappend new_loads $iterm
-    }
-  }
-  if {[llength $new_loads] < 2} {
-    continue
-  }
-  set tap [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_tap_$taps"]
-  set tap_net [odb::dbNet_create $block "eco_tap_net_$taps"]
-  dict set created [$tap_net getName] 1
-  foreach iterm $new_loads {
-    $iterm disconnect
-    $iterm connect $tap_net
-  }
-  [$tap findITerm A] connect $net
-  [$tap findITerm Y] connect $tap_net
-  lappend added $tap
-  incr taps
-}
-utl::info FLW 1316 "ECO added $taps buffers beside registers and ports that the cones load more than once."
-
 # dead gates, back from the old register inputs to registers, macros and the clock tree; nets are held
 # by name, since a net met twice may be gone the second time
 set removed {}
@@ -310,13 +285,57 @@ dict for {name point} $place {
   $inst setPlacementStatus PLACED
 }
 
+# a register or port net that the cones load more than once, or at a new load more than
+# PCS_ECO_TAP_DISTANCE um from its driver, gets a buffer of its own beside the driver, so that the repair
+# can buffer the new loads while the routed net keeps its wires with one short load more; where the taps
+# took only nets loaded more than once, nets held from the repair with one far load read up to 0.61 ns
+# of slew against 0.32 (development run, run record Release 1.2, functional ECO)
+set tap_distance [ord::microns_to_dbu $::env(PCS_ECO_TAP_DISTANCE)]
+set taps 0
+dict for {name unused} $touched {
+  if {[dict exists $created $name]} {
+    continue
+  }
+  set net [$block findNet $name]
+  set driver [driver_of $net]
+  set new_loads {}
+  set far 0
+  foreach iterm [loads_of $net] {
+    set cell [$iterm getInst]
+    if {![dict exists $original [$cell getName]]} {
+      lappend new_loads $iterm
+      if {$driver ne "" && [distance [center $cell] [center [$driver getInst]]] > $tap_distance} {
+        set far 1
+      }
+    }
+  }
+  if {[llength $new_loads] < 2 && !$far} {
+    continue
+  }
+  set tap [odb::dbInst_create $block [$db findMaster BUFx2_ASAP7_75t_R] "eco_tap_$taps"]
+  set tap_net [odb::dbNet_create $block "eco_tap_net_$taps"]
+  dict set created [$tap_net getName] 1
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $tap_net
+  }
+  [$tap findITerm A] connect $net
+  [$tap findITerm Y] connect $tap_net
+  set master [$tap getMaster]
+  if {$driver ne ""} {
+    lassign [center [$driver getInst]] x y
+  } else {
+    lassign [center [[lindex $new_loads 0] getInst]] x y
+  }
+  $tap setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+  $tap setPlacementStatus PLACED
+  dict set movable [$tap getName] 1
+  incr taps
+}
+utl::info FLW 1316 "ECO added $taps buffers beside registers and ports that the cones load more than once or far away."
+
 # the new registers: clock from the nearest core_clk leaf with room under the leaf cap, scan enable
 # from the nearest core register, and one link of a top core chain cut to take them
-proc distance {a b} {
-  lassign $a ax ay
-  lassign $b bx by
-  return [expr {abs($ax - $bx) + abs($ay - $by)}]
-}
 set leaves {}
 set core_registers {}
 foreach net [$block getNets] {

@@ -103,7 +103,7 @@ EOF
       --registers eco/lock_lost.registers --out "$build/cones.tcl"
     PCS_DB=$root/$frozen/6_final.odb PCS_SPEF=$root/$frozen/6_final.spef PCS_OUT=$root/$build/eco_route.odb PCS_ECO_PATCH=$root/$build/cones.tcl \
       PCS_ECO_REMOVED=$root/$build/removed_cells.txt PCS_ECO_CHAIN=$root/$build/chain.txt PCS_ECO_LOG=$logs/eco_lock_lost.log \
-      PCS_ECO_ORIGINAL=$root/$build/original_cells.txt \
+      PCS_ECO_ORIGINAL=$root/$build/original_cells.txt PCS_ECO_TAP_DISTANCE=20 \
       "${orfs[@]}" NUM_CORES=$route_threads RUN_SCRIPT=$root/eco/lock_lost.tcl RUN_LOG_NAME_STEM=eco_lock_lost run
     cp "$reports/eco_lock_lost_drc.rpt" "$build/eco_route_drc.rpt"
     # the frozen check's allowances as this run removed cells; make eco-removed copies them into signoff/

@@ -15,21 +15,22 @@ start = "build/pcs_tile/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 reason = "the dead gates of the replaced read data, read response, write response and write strobe cones are removed, and the eight new LOCK_LOST registers take clock pins on existing core_clk leaves"
 
-# the ECO's size, from the synthesized difference before the run (run record Release 1.2, functional ECO):
-# 1,460 cone cells and 8 registers, 31 buffers beside registers and ports that the cones load more than
-# once, and up to a fifth more for the repair's buffers; no start cell moves
+# the ECO's size, derived from the synthesized difference before the run (run record Release 1.2,
+# functional ECO): its 1,460 cone cells and 8 registers, at most one buffer beside each of the 835 registers
+# and ports that the cones read, and the repair's buffers on the new nets, which the development run put at
+# 989; no start cell moves
 [[goal]]
 figure = "cells_added"
-min = 1499
-max = 1800
+min = 1468
+max = 3600
 
 [[goal]]
 figure = "cells_moved"
 max = 0
 
-# the nets of the new cells (1,499), the registers and ports that the cones read (835) and the scan and
-# clock nets of the new registers (6), 2,340 in all, and a quarter more for the repair's buffers, the old
+# the nets of the new cells (at most 1,468 + 835 + 989), the 835 register and port nets that take a new
+# load and the 6 scan and clock nets of the new registers, 4,133 in all, and a fifth more for the old
 # cones' inputs that lose loads and the neighbours that the router moves
 [[goal]]
 figure = "nets_rerouted"
-max = 2925
+max = 5000
