@@ -32,6 +32,9 @@ run                                    level       stage reached    WNS (ps)  TN
 `Release 1.1, third release run`_      pcs_tile    GDS, ECO swaps   0 (+10)   0       +6.1        0      0             8,842
 `Release 1.1, fourth release run`_     pcs_lane    GDS              0 (+55)   0       +0.3        0      0             4,053
 `Release 1.1, fourth release run`_     pcs_tile    GDS, ECO swaps   0 (+10)   0       +6.1        0      0             8,842
+`Release 1.2, functional ECO`_         pcs_tile    ECO run 1 swaps  0 (+10)   0       +5.3        0      0             n/a
+`Release 1.2`_                         pcs_lane    GDS              0 (+55)   0       +0.3        0      0             4,053
+`Release 1.2`_                         pcs_tile    ECO routing      n/a       n/a     n/a         0      not ended     n/a
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
@@ -43,7 +46,10 @@ development run`_, whose lane rows are its lane A (routed twice) and lane B
 release run`_, `Release 1.1, third release run`_, whose tile row's ECO is
 five threshold-voltage swaps and no second route, and `Release 1.1, fourth
 release run`_, which rebuilt the third run's databases byte for byte in less
-time. The repeated tile row gives the ECO's own figures on its re-extracted routes,
+time, `Release 1.2, functional ECO`_, whose row gives development run 1's
+own measure after 105 threshold-voltage swaps (-51.7 ps as routed), and
+`Release 1.2`_, whose tile row is the ECO tile, still in detailed routing
+when the record was written. The repeated tile row gives the ECO's own figures on its re-extracted routes,
 since that run's sign-off of the tile was stopped before its verdict.
 The global-route rows have propagated clocks and global-route parasitics, and
 the GDS rows are the sign-off command's own figures (extracted parasitics,
@@ -133,6 +139,13 @@ under ``--release``, with every project check and the hand-off passing.
   run there. The third run, on a faster spell of this machine, gave ratios up
   to 2.91, which would put this run at 5 h 24 min.
 
+Release 1.2 adds the ``LOCK_LOST`` register as a functional ECO on release
+1.1's routed tile (`Release 1.2, functional ECO`_). Its first release run,
+of ``6eb60f8`` on a slower machine of this kind, rebuilt release 1.1 with
+the lane's ``SIGNOFF PASS`` and the tile's release 1.1 timing in 3 h 18 min,
+and had not ended the ECO's detailed route 4 h 52 min after its start
+(`Release 1.2`_). Release 1.1 stays the signed-off design.
+
 The figures that moved against release 1.0:
 
 .. list-table::
@@ -206,3 +219,5 @@ The figures that moved against release 1.0:
 .. _Release 1.1, second release run: release_1_1_second.rst
 .. _Release 1.1, third release run: release_1_1_third.rst
 .. _Release 1.1, fourth release run: release_1_1_fourth.rst
+.. _Release 1.2, functional ECO: release_1_2_eco.rst
+.. _Release 1.2: release_1_2.rst

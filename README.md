@@ -25,9 +25,18 @@ fourth release run). The figures below come from that run's build of
 `53af02b`. The earlier runs are described in [Runs](runs/runs.rst), section
 Release history.
 
-RELEASE_1_2_STATUS. This paragraph is a placeholder for the status of
-release 1.2, a functional ECO that adds the LOCK_LOST register to the routed
-tile of release 1.1.
+Release 1.2 adds the `LOCK_LOST` register at `0x00C` as a functional ECO
+on release 1.1's routed tile (`eco/`), and is not signed off. Its patched
+bench passes 33 of 33 items with the register bench beside it, and the
+patched RTL's coverage and mutants pass (run record Release 1.2). Its first
+clean `make signoff`, of `6eb60f8`, on a slower machine of this kind,
+rebuilt release 1.1 to the final tile in 3 h 18 min, and both levels of
+release 1.1 ended `SIGNOFF PASS` under the release bars again with their
+recorded figures. The ECO's detailed route had not ended 5 h 14 min after
+the start, when this commit was made, so the ECO tile has no sign-off
+verdict yet. The earlier development run of the ECO failed only the slew
+limit among the checks that it reached, and the stage now buffers the far
+new loads (run record Release 1.2, functional ECO).
 
 ## Targets and results
 
@@ -74,15 +83,21 @@ tile of release 1.1.
 
 ## Open
 
-- The fit of a clean `make signoff` in five hours on the slower machines is
-  an estimate (3 h 3 min to 4 h 28 min by the stage ratios of the fourth
-  release run, or 5 h 24 min by the largest stage ratio of the third).
+- Release 1.2's ECO tile has no sign-off run. In the first release run of
+  1.2, on the slower machine, the ECO's detailed route stopped twice on pins
+  without access points (`DRT-1231`) on nets that the ECO did not touch, and
+  its third attempt had not ended 5 h 14 min after the start.
+- A clean `make signoff` of release 1.2 does not fit in five hours on the
+  slower machine. Release 1.1's part alone took 3 h 18 min there to the
+  final tile, against 1 h 27 min on the faster one (fourth release run),
+  and the ECO and its sign-off run follow it.
 - Tile setup is +10.3 ps against an aim of +15 ps. The decoder's syndrome
   inputs read -2.8 ps as routed, and five swaps took them to +10.3 ps.
 - The tree stage's hold margin of 20 ps costs area. The tile has 12,729 hold
   buffers from the tree stage and 901 from global route (13,630 in all), and
   8,841.5 um2 of cells against 8,540.6 um2 in the first two release runs of
-  1.1.
+  1.1. Of the 993.63 um2 that they take, 721.20 um2 (9,893 buffers) sit on
+  scan links inside the top (run record Release 1.2).
 - The lane's constraints take about 260 s to read at global route, mostly in
   the sign-off tool's `at_mean_arrival`.
 - Nothing holds the cells on the SRAMs' pins. The farthest lies 169.9 um
