@@ -488,37 +488,6 @@ foreach net [$block getNets] {
   }
 }
 utl::info FLW 1309 "ECO cleared the wires of $rerouted nets."
-# global route takes a routed net as it stands and routes only the nets without wires, which are the
-# patch's; an incremental route from a database read back crashed (updateDirtyRoutes)
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-set_global_routing_layer_adjustment $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) 0.2
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
-global_route -congestion_report_file $::env(REPORTS_DIR)/eco_lock_lost_congestion.rpt -verbose
-# the detailed router can stop on a pin without an access point beside the new cells, on a net that the
-# patch did not touch (DRT-1231); that net loses its wires too, and the route starts again
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_lock_lost_drc.rpt -droute_end_iter 64 -verbose 1} message]} {
-    break
-  }
-  # the error names only its code, and the pin is in the log line before it
-  set handle [open $::env(PCS_ECO_LOG)]
-  set found [regexp -all -inline {Pin (\S+)/(\S+) does not have access point} [read $handle]]
-  close $handle
-  if {$attempt >= 4 || [llength $found] == 0} {
-    fail "detailed route stopped: $message"
-  }
-  lassign [lrange $found end-2 end] unused name pin
-  set net [[[$block findInst $name] findITerm $pin] getNet]
-  utl::warn FLW 1317 "Detailed route attempt $attempt stopped at $name/$pin; [$net getName] is routed again."
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -verbose
-}
-check_antennas -report_file $::env(REPORTS_DIR)/eco_lock_lost_antennas.log
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
+# the routes start in sessions of their own from this database (eco/route.tcl), since a detailed route
+# that stopped in a session left that session's later attempts with another start
 orfs_write_db $::env(PCS_OUT)

@@ -35,7 +35,7 @@ case $step in
   edit)
     inputs=($frozen/6_final.odb $frozen/6_final.spef $frozen/synth.v $source_dir/build/pcs_tile/synth.v eco/cones.py eco/lock_lost.registers
       eco/removed.py
-      eco/lock_lost.tcl flow/pcs_tile/config.mk build/pcs_lane/views/pcs_lane_slow.lib build/pcs_lane/views/pcs_lane_fast.lib)
+      eco/lock_lost.tcl eco/access.py eco/route.tcl flow/pcs_tile/config.mk build/pcs_lane/views/pcs_lane_slow.lib build/pcs_lane/views/pcs_lane_fast.lib)
     ;;
   check)
     inputs=($build/eco_route.odb $frozen/route.sdc flow/scripts/eco.tcl flow/scripts/eco_swap.tcl constraints/pcs_tile_func.sdc
@@ -101,10 +101,33 @@ EOF
   edit)
     python3 eco/cones.py --old "$frozen/synth.v" --new "$source_dir/build/pcs_tile/synth.v" \
       --registers eco/lock_lost.registers --out "$build/cones.tcl"
-    PCS_DB=$root/$frozen/6_final.odb PCS_SPEF=$root/$frozen/6_final.spef PCS_OUT=$root/$build/eco_route.odb PCS_ECO_PATCH=$root/$build/cones.tcl \
-      PCS_ECO_REMOVED=$root/$build/removed_cells.txt PCS_ECO_CHAIN=$root/$build/chain.txt PCS_ECO_LOG=$logs/eco_lock_lost.log \
+    rm -f "$build"/eco_placed.odb "$build"/eco_route.odb "$build"/access_nets.txt "$build"/retry_nets.txt "$logs"/eco_route_*.log
+    PCS_DB=$root/$frozen/6_final.odb PCS_SPEF=$root/$frozen/6_final.spef PCS_OUT=$root/$build/eco_placed.odb PCS_ECO_PATCH=$root/$build/cones.tcl \
+      PCS_ECO_REMOVED=$root/$build/removed_cells.txt PCS_ECO_CHAIN=$root/$build/chain.txt \
       PCS_ECO_ORIGINAL=$root/$build/original_cells.txt PCS_ECO_TAP_DISTANCE=20 \
       "${orfs[@]}" NUM_CORES=$route_threads RUN_SCRIPT=$root/eco/lock_lost.tcl RUN_LOG_NAME_STEM=eco_lock_lost run
+    if [ ! -f "$build/eco_placed.odb" ]; then
+      echo "eco: the edit did not end, see $logs/eco_lock_lost.log" >&2
+      exit 1
+    fi
+    PCS_DB=$root/$build/eco_placed.odb PCS_ECO_ORIGINAL=$root/$build/original_cells.txt PCS_OUT=$root/$build/access_nets.txt \
+      openroad -python -no_init -no_splash -exit eco/access.py 2>&1 | tee "$logs/eco_access.log"
+    grep -q '^eco access: ' "$logs/eco_access.log"
+    # each attempt starts from the placed database; one that stops on a pin without an access point adds
+    # that pin's net to the retry list
+    : > "$build/retry_nets.txt"
+    for attempt in 1 2 3 4; do
+      PCS_DB=$root/$build/eco_placed.odb PCS_OUT=$root/$build/eco_route.odb PCS_ECO_ACCESS=$root/$build/access_nets.txt \
+        PCS_ECO_RETRY=$root/$build/retry_nets.txt PCS_ECO_ATTEMPT=$attempt PCS_ECO_LOG=$logs/eco_route_$attempt.log \
+        "${orfs[@]}" NUM_CORES=$route_threads RUN_SCRIPT=$root/eco/route.tcl RUN_LOG_NAME_STEM=eco_route_$attempt run || true
+      if [ -f "$build/eco_route.odb" ] || [ "$(wc -l < "$build/retry_nets.txt")" -lt "$attempt" ]; then
+        break
+      fi
+    done
+    if [ ! -f "$build/eco_route.odb" ]; then
+      echo "eco: the route did not end in $attempt attempts, see $logs/eco_route_$attempt.log" >&2
+      exit 1
+    fi
     cp "$reports/eco_lock_lost_drc.rpt" "$build/eco_route_drc.rpt"
     # the frozen check's allowances as this run removed cells; make eco-removed copies them into signoff/
     python3 eco/removed.py --removed "$build/removed_cells.txt" --out "$build/removed.toml"

@@ -29,8 +29,10 @@ figure = "cells_moved"
 max = 0
 
 # the nets of the new cells (at most 1,468 + 835 + 989), the 835 register and port nets that take a new
-# load and the 6 scan and clock nets of the new registers, 4,133 in all, and a fifth more for the old
-# cones' inputs that lose loads and the neighbours that the router moves
+# load and the 6 scan and clock nets of the new registers, 4,133 in all; the routed nets beside the change
+# whose pins a router window cuts off from their access points, which are routed afresh (1,258 in the
+# placement of the first release run, eco/access.py); and a fifth more for the old cones' inputs that
+# lose loads, the nets that stop an attempt, and the neighbours that the router moves
 [[goal]]
 figure = "nets_rerouted"
-max = 5000
+max = 6500
