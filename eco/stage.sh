@@ -39,7 +39,7 @@ case $step in
     ;;
   check)
     inputs=($build/eco_route.odb $frozen/route.sdc flow/scripts/eco.tcl flow/scripts/eco_swap.tcl constraints/pcs_tile_func.sdc
-      constraints/pcs_tile_shift.sdc)
+      constraints/pcs_tile_shift.sdc eco/slew.tcl $build/original_cells.txt)
     ;;
   final)
     inputs=($build/eco.odb $frozen/eco.sdc build/pcs_lane/6_final.gds eco/picture.tcl flow/scripts/layout_picture.py)
@@ -138,7 +138,8 @@ EOF
   check)
     # the rerouted tile extracted and measured in each mode by the frozen flow's own ECO sessions; a miss
     # is first met by its threshold-voltage swaps, which move no cell and no wire, and the fill goes back
-    rm -f "$build"/eco_extract.odb "$build"/eco_measure_*.odb "$build"/eco_swap*.odb "$build"/eco.odb "$build"/eco_slacks_*.txt
+    rm -f "$build"/eco_extract.odb "$build"/eco_measure_*.odb "$build"/eco_swap*.odb "$build"/eco.odb "$build"/eco_slacks_*.txt \
+      "$build"/eco_slew.odb "$build"/eco_slew_swaps.txt
     eco() {
       PCS_ECO_STEP=$1 PCS_DB=$root/$build/$2 PCS_OUT=$root/$build/$3 PCS_SPEF=$root/$build/eco.spef "${orfs[@]}" \
         RUN_SCRIPT=$root/flow/scripts/eco.tcl RUN_LOG_NAME_STEM=eco_$1$4 "${@:5}" run
@@ -178,6 +179,23 @@ EOF
       echo "eco: the routed ECO misses timing in a mode ($measured)" >&2
       exit 1
     fi
+    # the new nets' slew on the routed parasitics, under 300 ps at SS (the limit of 320 ps less 20 ps), by
+    # swaps of their drivers to faster twins, which move no cell and no wire; both modes measured again
+    rm -f "$build/eco_slew.odb"
+    PCS_DB=$root/$build/$kept PCS_OUT=$root/$build/eco_slew.odb PCS_SPEF=$root/$build/eco.spef \
+      PCS_ECO_ORIGINAL=$root/$build/original_cells.txt PCS_ECO_SLEW_TARGET=300 PCS_ECO_SLEW_LOG=$root/$build/eco_slew_swaps.txt \
+      "${orfs[@]}" RUN_SCRIPT=$root/eco/slew.tcl RUN_LOG_NAME_STEM=eco_slew run
+    grep -h "FLW-132[13]" "$logs/eco_slew.log" | sed 's/^/eco: /' | tee -a "$build/eco_timing.txt"
+    measure eco_slew.odb _slew
+    grep -h "FLW-0952" "$logs/eco_shift_measure_slew.log" "$logs/eco_func_measure_slew.log" \
+      | sed 's/^/eco: after the slew swaps, /' | tee -a "$build/eco_timing.txt"
+    measured=$(verdict _measure_slew)
+    echo "eco: after the slew swaps, timing $measured" | tee -a "$build/eco_timing.txt"
+    if [ "$measured" != met ]; then
+      echo "eco: the routed ECO misses timing in a mode after the slew swaps ($measured)" >&2
+      exit 1
+    fi
+    kept=eco_slew.odb
     cp "$build/$kept" "$results/5_2_route.odb"
     cp "$frozen/route.sdc" "$results/5_1_grt.sdc"
     rm -f "$results/5_3_fillcell.odb"
