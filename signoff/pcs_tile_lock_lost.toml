@@ -29,10 +29,13 @@ figure = "cells_moved"
 max = 0
 
 # the nets of the new cells (at most 1,468 + 835 + 989), the 835 register and port nets that take a new
-# load and the 6 scan and clock nets of the new registers, 4,133 in all; the routed nets beside the change
-# whose pins a router window cuts off from their access points, which are routed afresh (1,258 in the
-# placement of the first release run, eco/access.py); and a fifth more for the old cones' inputs that
-# lose loads, the nets that stop an attempt, and the neighbours that the router moves
+# load and the 6 scan and clock nets of the new registers, 4,133 in all; the 1,358 nets of the swept
+# cells, which go with them and which the frozen check counts among the rerouted nets; the routed nets
+# beside the change whose pins a router window cuts off from their access points, which are routed
+# afresh (1,258 in the placement of the first release run, eco/access.py); 6,749 in all, and a fifth more
+# for the old cones' inputs that lose loads, the nets that stop an attempt, and the neighbours that the
+# router moves. The second release run's figure was 6,809 against the bound of 6,500 derived before it,
+# which had left out the swept cells' nets.
 [[goal]]
 figure = "nets_rerouted"
-max = 6500
+max = 8100
