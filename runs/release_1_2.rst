@@ -10,6 +10,15 @@ under the release bars, with the project's checks on the lane, the frozen
 tile and the ECO tile, their planted faults and the hand-off of the ECO
 tile.
 
+Two release runs are recorded here. The first, of ``6eb60f8``, had not
+ended the ECO's detailed route when it was written up. The second, of
+``27f5a53``, ended in 3 h 35 min with ``SIGNOFF PASS`` for the lane and the
+frozen tile and ``SIGNOFF FAIL`` for the ECO tile, on three items answered
+since; the ECO tile with those answers, of ``4c78e18``, passed its
+sign-off on that run's build (run record Release 1.2, functional ECO,
+section The ECO tile with the slew repair). Release 1.2 is not released
+until one clean ``make signoff`` of its commit passes.
+
 The first release run
 ---------------------
 
@@ -86,6 +95,73 @@ the final tile, took 3 h 18 min against 1 h 27 min. The ECO's detailed
 route, 29 min 44 s in development on the faster machine, had run for 71
 minutes over two attempts here, so a clean ``make signoff`` of release 1.2
 does not fit in five hours on this machine.
+
+The second release run
+----------------------
+
+``make signoff HANDOFF_RUN=release-1.2`` ran from a clean clone of
+``27f5a53``, with ``build/`` a link to an empty folder, under
+``/usr/bin/time -v``, on a machine of this kind with 15 cores of an AMD
+EPYC at 2.45 GHz and 47 GB, beside the folder that the locked limits come
+from. It started at 17:29:55 UTC on 2026-12-23 and ended at 21:04:48, in
+3 h 34 min 57 s (12,898 s by its summary), with 24.97 GB of peak resident
+memory (the ECO's detailed route). The landing check of the same commit
+(``.ci/run`` in another clean clone, with an empty ``HOME``) ran beside it
+from 17:29 to 17:50 and passed 12 of 12 steps. The summary's verdicts::
+
+  release_pcs_lane           SIGNOFF PASS pcs_lane: 28 passed; not applicable: frozen, macros, antenna, rebuilt, levels, faults
+  release_pcs_tile           SIGNOFF PASS pcs_tile: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  release_pcs_tile_lock_lost SIGNOFF FAIL pcs_tile_lock_lost (not signed off): 28 passed; failed: electrical, goals, record; not applicable: antenna, rebuilt, faults (exit 1)
+
+Every project check passed: ``scripts-signoff`` (11 of 11 on the lane and
+the frozen tile), ``scripts-faults`` (15 of 15 planted faults failing as
+planted), ``eco-scripts`` (8 of 8 on the ECO tile) and the hand-off (40 of
+40 items, of the ECO tile of that run). The lane's and the frozen tile's
+runs ended with ``record`` 20 of 20, release 1.1's figures (tile setup
++10.3 ps, hold +6.1 ps, 8,841.5 um2 of cells, 167.37 mW). What ran when:
+
+==============================  ===============  ========================================
+part                            UTC              note
+==============================  ===============  ========================================
+lane to its abstract            17:29 to 17:39
+lane to its views               17:39 to 18:04   beside the tile's placement and the
+                                                 patched copy's synthesis (17:39 to 17:40)
+tile placement                  17:39 to 17:52   then waited for the lane's views
+lane sign-off, ``-j 6``         18:04 to 18:16   beside the tile's tree and global route
+tile tree and global route      18:04 to 18:36
+tile route to its final         18:36 to 19:05   routed once, five swaps as in release 1.1
+frozen tile sign-off, ``-j 8``  19:05 to 19:53   ``drc`` 2,905 s
+ECO                             19:05 to 20:12   two route attempts (run record Release
+                                                 1.2, functional ECO)
+ECO tile sign-off, ``-j 6``     20:12 to 21:04   ``drc`` 3,151 s, ``mutants`` 2,727 s
+project checks, hand-off        20:12 to 20:40   beside the ECO tile's sign-off
+==============================  ===============  ========================================
+
+Stage seconds, from the summary:
+
+==============  =======  =======  ===================
+stage           lane     tile     ECO tile
+==============  =======  =======  ===================
+synthesis       74       81       81 (patched copy)
+floorplan       89       209      n/a
+placement       188      519      n/a
+tree            180      740      n/a
+abstract        19       n/a      n/a
+global route    531      1,190    n/a
+route           826      1,379    n/a
+ECO             63       240      n/a
+final           56       120      168
+views           25       n/a      n/a
+edit            n/a      n/a      3,468 (with route)
+check           n/a      n/a      362
+==============  =======  =======  ===================
+
+So on this machine a clean ``make signoff`` of release 1.2 runs in about
+3 h 35 min, inside five hours, but the ECO tile failed its sign-off on
+three items, each answered since (run record Release 1.2, functional ECO,
+section The ECO in the second release run): the slew of two new nets, the
+``nets_rerouted`` bound, whose derivation had left out the swept cells'
+nets, and the missing record row.
 
 Coverage and mutants of the ECO configuration
 ----------------------------------------------

@@ -35,6 +35,10 @@ run                                    level       stage reached    WNS (ps)  TN
 `Release 1.2, functional ECO`_         pcs_tile    ECO run 1 swaps  0 (+10)   0       +5.3        0      0             n/a
 `Release 1.2`_                         pcs_lane    GDS              0 (+55)   0       +0.3        0      0             4,053
 `Release 1.2`_                         pcs_tile    ECO routing      n/a       n/a     n/a         0      not ended     n/a
+`Release 1.2`_                         pcs_lane    GDS              0 (+55)   0       +0.3        0      0             4,053
+`Release 1.2`_                         pcs_tile    GDS, ECO swaps   0 (+10)   0       +6.1        0      0             8,842
+`Release 1.2`_                         pcs_tile    ECO, 2 routes    0 (+8)    0       +1.7        0      0             9,029
+`Release 1.2, functional ECO`_         pcs_tile    ECO, slew swaps  0 (+8)    0       +1.7        0      0             9,029
 =====================================  ==========  ===============  ========  ======  ==========  =====  ============  =========
 
 The records are in this folder: `First synthesis`_, `First placement of both
@@ -48,8 +52,12 @@ five threshold-voltage swaps and no second route, and `Release 1.1, fourth
 release run`_, which rebuilt the third run's databases byte for byte in less
 time, `Release 1.2, functional ECO`_, whose row gives development run 1's
 own measure after 105 threshold-voltage swaps (-51.7 ps as routed), and
-`Release 1.2`_, whose tile row is the ECO tile, still in detailed routing
-when the record was written. The repeated tile row gives the ECO's own figures on its re-extracted routes,
+`Release 1.2`_, whose first two rows are its first release run, with the
+ECO tile still in detailed routing when that part of the record was
+written, and whose next three are its second release run: the lane, the
+frozen tile and the ECO tile after two route attempts, which failed its
+sign-off on slew. The last ECO row is that tile with the check step's slew
+swaps, the ECO tile that passed its sign-off. The repeated tile row gives the ECO's own figures on its re-extracted routes,
 since that run's sign-off of the tile was stopped before its verdict.
 The global-route rows have propagated clocks and global-route parasitics, and
 the GDS rows are the sign-off command's own figures (extracted parasitics,
@@ -144,7 +152,16 @@ Release 1.2 adds the ``LOCK_LOST`` register as a functional ECO on release
 of ``6eb60f8`` on a slower machine of this kind, rebuilt release 1.1 with
 the lane's ``SIGNOFF PASS`` and the tile's release 1.1 timing in 3 h 18 min,
 and had not ended the ECO's detailed route 4 h 52 min after its start
-(`Release 1.2`_). Release 1.1 stays the signed-off design.
+(`Release 1.2`_). Its second release run, of ``27f5a53`` on another
+machine of this kind, ended in 3 h 35 min with ``SIGNOFF PASS`` for the
+lane and the frozen tile, every project check passing and the ECO routed
+in two attempts, and the ECO tile's run failed on the slew of two new
+nets, the ``nets_rerouted`` goal and its missing record row. With the
+check step's slew swaps and the re-derived goal, of ``4c78e18``, the ECO
+tile of that build passed its sign-off under the release bars with record
+20 of 20 (`Release 1.2, functional ECO`_). No clean ``make signoff`` of
+that commit has run in one piece, and release 1.1 stays the signed-off
+design.
 
 The figures that moved against release 1.0:
 

@@ -26,17 +26,22 @@ fourth release run). The figures below come from that run's build of
 Release history.
 
 Release 1.2 adds the `LOCK_LOST` register at `0x00C` as a functional ECO
-on release 1.1's routed tile (`eco/`), and is not signed off. Its patched
-bench passes 33 of 33 items with the register bench beside it, and the
-patched RTL's coverage and mutants pass (run record Release 1.2). Its first
-clean `make signoff`, of `6eb60f8`, on a slower machine of this kind,
-rebuilt release 1.1 to the final tile in 3 h 18 min, and both levels of
-release 1.1 ended `SIGNOFF PASS` under the release bars again with their
-recorded figures. The ECO's detailed route had not ended 5 h 14 min after
-the start, when this commit was made, so the ECO tile has no sign-off
-verdict yet. The earlier development run of the ECO failed only the slew
-limit among the checks that it reached, and the stage now buffers the far
-new loads (run record Release 1.2, functional ECO).
+on release 1.1's routed tile (`eco/`), and is not released yet. Its second
+clean `make signoff`, of `27f5a53`, ran in 3 h 35 min on this machine kind:
+both levels of release 1.1 ended `SIGNOFF PASS` again with their recorded
+figures, every project check passed on the lane and the ECO tile, the
+hand-off made 40 of 40 items, and the ECO tile's run ended `SIGNOFF FAIL`
+on the slew of two new nets, the `nets_rerouted` goal and a missing record
+row (run record Release 1.2). Since then the ECO's check step repairs the
+slew by threshold-voltage swaps (`3548317`), the goal is re-derived with
+the swept cells' nets (`4c78e18`), and the ECO configuration has its rows
+in `runs/signoff.csv`. On that run's build, with the ECO's check and final
+steps redone at `4c78e18`, the ECO configuration's run under the release
+bars gave `SIGNOFF PASS pcs_tile_lock_lost` with record 20 of 20, setup
++8.3 ps and hold +1.7 ps, every project check passed on that tile, and
+`make handoff` delivered its views (run record Release 1.2, functional ECO).
+A clean `make signoff` of that commit in one piece has not run, so release
+1.1 stays the signed-off design.
 
 ## Targets and results
 
@@ -83,16 +88,22 @@ new loads (run record Release 1.2, functional ECO).
 
 ## Open
 
-- Release 1.2's ECO tile has no sign-off run. In the first release run of
-  1.2, on the slower machine, the ECO's detailed route stopped twice on pins
-  without access points (`DRT-1231`) on nets that the ECO did not touch, and
-  its third attempt had not ended 5 h 14 min after the start.
-- A clean `make signoff` of release 1.2 does not fit in five hours on the
-  slower machine. Release 1.1's part alone took 3 h 18 min there to the
-  final tile, against 1 h 27 min on the faster one (fourth release run),
-  and the ECO and its sign-off run follow it.
-- Tile setup is +10.3 ps against an aim of +15 ps. The decoder's syndrome
-  inputs read -2.8 ps as routed, and five swaps took them to +10.3 ps.
+- Release 1.2 is not released: no clean `make signoff` of `4c78e18` or
+  later has run in one piece. The ECO tile's sign-off under the release
+  bars ran on the second release run's build with the check and final
+  steps redone (run record Release 1.2, functional ECO).
+- The ECO's first detailed-route attempt stops on `DRT-1231` at
+  `u_bank0.read_hold[164]/SE`, a pin 34.9 um from the nearest new cell, in
+  every run so far, and the second attempt clears its net and routes; why
+  the router's first pass takes up a routed net so far from the change was
+  not found.
+- A clean `make signoff` of release 1.2 took 3 h 35 min on this machine
+  kind, and release 1.1's part alone 3 h 18 min to the final tile on the
+  slower machine of the first release run of 1.2, so five hours is not
+  shown there.
+- Tile setup is +10.3 ps against an aim of +15 ps (+8.3 ps on the ECO
+  tile). The decoder's syndrome inputs read -2.8 ps as routed, and five
+  swaps took them to +10.3 ps.
 - The tree stage's hold margin of 20 ps costs area. The tile has 12,729 hold
   buffers from the tree stage and 901 from global route (13,630 in all), and
   8,841.5 um2 of cells against 8,540.6 um2 in the first two release runs of
