@@ -82,7 +82,7 @@ Clocks
      - 40 / 10 ps
    * - ``tx_clk<i>``
      - south, lane i
-     - 750 MHz
+     - 750 MHz, +25 to -2,400 ppm (spread spectrum)
      - from the SerDes, asynchronous
      - 29 ps from the macro pin to the lane pin and 187 ps more to the
        latest register, skew 18.9 ps (SS)
@@ -96,8 +96,8 @@ Clocks
      - 30 / 10 ps
 
 The periods used at sign-off are 1.0 ns for core_clk, 2.0 ns for cfg_clk,
-1.3332 ns for rx_clk (the +100 ppm end), 1.3333 ns for tx_clk and 10 ns for
-scan_clk. The insertion figures are the project's clock-tree check on the
+1.3332 ns for rx_clk (the +100 ppm end), 1.3333 ns for tx_clk (the +25 ppm
+end) and 10 ns for scan_clk. The insertion figures are the project's clock-tree check on the
 release run, with the lanes' own netlists and parasitics in the tile (run
 record Release 1.0). The limits are 600 ps of core_clk insertion and 100 ps
 of skew over the nine blocks, and 350 ps and 80 ps for rx_clk and tx_clk
@@ -164,8 +164,8 @@ reset             synchronized  effect
                                 registers clear (with ``LOCK_LOST`` in release
                                 1.2), and a pending AXI4-Lite response is kept.
 ``rx_rst_n<i>``   rx_clk<i>     Resets lane i's receive path and its codeword
-                                lock. Codewords already in the top are still
-                                delivered.
+                                lock. Whole codewords already in the top are
+                                still delivered.
 ``tx_rst_n<i>``   tx_clk<i>     Resets lane i's transmit path. ``ltx_ready<i>`` is
                                 low and ``sd_tx_data<i>`` is zero.
 ================  ============  ====================================================

@@ -20,9 +20,11 @@ port                      dir    clock      meaning
 The port has no ready. A codeword's two packets leave on consecutive cycles,
 packet A first. An uncorrectable codeword's packets carry header ``11``.
 Payloads are descrambled. Both outputs are registered and are low while lane i
-is disabled or in reset. A codeword is never split at the port: once packet A
-has left, packet B follows on the next cycle, even if a core reset or a disable
-arrives in between.
+is disabled or the core domain is in reset. During a receive reset of lane i
+the whole codewords already in the top are delivered and nothing follows
+them. A transmit reset does not affect the receive port. A codeword is never
+split at the port: once packet A has left, packet B follows on the next cycle,
+even if a core reset or a disable arrives in between.
 
 Link transmit ports
 ~~~~~~~~~~~~~~~~~~~
@@ -37,9 +39,10 @@ port                      dir    clock      meaning
 ========================  =====  =========  ============================================================
 
 Dwords are taken in groups of four, the first of each group giving the packet's
-type. ``ltx_ready<i>`` is low while the core domain or lane i's transmit path
-is in reset, or lane i is disabled. After a tx reset or a disable, the dwords
-that complete an interrupted group are accepted and discarded.
+type. ``ltx_valid<i>`` may fall before a transfer. ``ltx_ready<i>`` is low
+while the core domain or lane i's transmit path is in reset, or lane i is
+disabled. After a tx reset or a disable, the dwords that complete an
+interrupted group are accepted and discarded.
 
 SerDes ports
 ~~~~~~~~~~~~
@@ -50,7 +53,7 @@ port                        dir    clock       meaning
 ``sd_rx_data<i>[29:0]``     in     rx_clk<i>   received word, bit 29 first in time
 ``sd_tx_data<i>[29:0]``     out    tx_clk<i>   transmitted word, bit 29 first in time; registered
 ``rx_clk<i>``               in                 recovered clock, 750 MHz, +100 to -2,400 ppm
-``tx_clk<i>``               in                 transmit clock, 750 MHz
+``tx_clk<i>``               in                 transmit clock, 750 MHz, +25 to -2,400 ppm
 ``rx_rst_n<i>``             in     async       lane i receive reset, active low
 ``tx_rst_n<i>``             in     async       lane i transmit reset, active low
 ==========================  =====  ==========  ===================================================
@@ -110,6 +113,15 @@ The port is an AXI4-Lite slave on cfg_clk with 12-bit byte addresses and
 * A write with ``s_axi_wstrb`` all zero has no effect and is answered OKAY.
 * A write to a read-only register has no effect and is answered OKAY.
 
+Edges are counted in core_clk cycles from edge H, the cfg_clk edge on which the
+later of a write's AW and W handshakes takes place. For every register in both
+releases, the write strobe reaches the core side on edge H+2, the register is
+written or cleared on edge H+3, and ``s_axi_bvalid`` rises on edge H+6. A
+read's data is captured on the first cfg_clk edge after its AR handshake, and
+shows the value that the register had before that edge. A read captured on
+edge H+2 therefore shows the value from before a write, and a read captured on
+H+4 or later shows the write.
+
 Registers
 ---------
 
@@ -122,21 +134,21 @@ address              name                   access  content
 ``0x000``            ``ID``                 RO      ``32'h50435331``
 ``0x004``            ``LANE_ENABLE``        RW      bit i enables lane i; reset 0
 ``0x008``            ``LOCK_STATUS``        RO      bits 7:0 packet lock, bits 15:8 codeword lock
-``0x100 + 0x20*i``   ``CORRECTED<i>``       RC      codewords with one or two symbols corrected
-``0x104 + 0x20*i``   ``UNCORRECTABLE<i>``   RC      codewords delivered as uncorrectable
-``0x108 + 0x20*i``   ``HEADER_ERRORS<i>``   RC      packets of correctable codewords delivered
+``0x100 + 0x20*i``   ``CORRECTED<i>``       WC      codewords with one or two symbols corrected
+``0x104 + 0x20*i``   ``UNCORRECTABLE<i>``   WC      codewords delivered as uncorrectable
+``0x108 + 0x20*i``   ``HEADER_ERRORS<i>``   WC      packets of correctable codewords delivered
                                                     with an invalid header
-``0x10C + 0x20*i``   ``LOCK_LOSSES<i>``     RC      codeword lock losses
-``0x110 + 0x20*i``   ``PRIM_MISMATCH<i>``   RC      transmit packets whose primitive flags differ
-``0x114 + 0x20*i``   ``RX_DELAY<i>``        RC      bits 4:0 minimum, bits 12:8 maximum receive
+``0x10C + 0x20*i``   ``LOCK_LOSSES<i>``     WC      codeword lock losses
+``0x110 + 0x20*i``   ``PRIM_MISMATCH<i>``   WC      transmit packets whose primitive flags differ
+``0x114 + 0x20*i``   ``RX_DELAY<i>``        WC      bits 4:0 minimum, bits 12:8 maximum receive
                                                     delay in core cycles
 ===================  =====================  ======  =============================================
 
 Every other address is unmapped. Unused register bits read zero.
 
 ``LANE_ENABLE`` is written when ``s_axi_wstrb[0]`` is set. A write with any
-strobe bit set to an RC register clears it. ``LOCK_STATUS`` bits are low for a
-disabled lane.
+strobe bit set to a WC register clears it. A read does not clear it.
+``LOCK_STATUS`` bits are low for a disabled lane.
 
 Release 1.2 adds one register
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -172,18 +184,12 @@ and clear them by lane.
   whose strobe reached the core side before a cfg reset takes effect, although
   its response is lost, so firmware reads the register again after a cfg reset.
 
-Edges are counted in core_clk cycles from edge H, the cfg_clk edge on which the
-later of a write's AW and W handshakes takes place. The write strobe rises on
-the next cfg_clk edge, H+2, the clear is applied on edge H+3, and
-``s_axi_bvalid`` rises on edge H+6. A read's data is captured on the first
-cfg_clk edge after its AR handshake, and shows the value that the register had
-before that edge. A loss taken on edge E is in the register from edge E on.
+A clear has the edges of every write (see `AXI4-Lite port`_). A loss taken on
+edge E is in the register from edge E on.
 
 * A loss taken on edge H+1 or earlier is removed by a clear of its bit.
 * A loss taken on edge H+2 or H+3 leaves its bit set, as the counters count an
   event that meets a clear.
-* A read captured on edge H+2 shows the value before the clear, and a read
-  captured on H+4 or later shows the clear.
 
 A clear removes every loss of its bits taken up to edge H+1, including one
 taken after an earlier read. Firmware that writes back only the bits that it
@@ -206,18 +212,18 @@ Counters
 The counters are 16 bits wide, count on core_clk where the events are, and
 stop at ``16'hFFFF``. Their reset value is zero.
 
-* An increment and a clear in the same core cycle leave the counter at 1: the
-  clear is applied and the event is counted.
+* A clear has the edges of every write (see `AXI4-Lite port`_). It removes the
+  increments taken up to edge H+1. An increment on H+2 or later is counted
+  after it, and ``RX_DELAY<i>`` keeps the delays of codewords on H+2 or later.
 * A read returns the counter's value at the core_clk edge that captures the
   read data. An increment at that edge is seen by the next read.
-* A write and a read of one register on the same cfg_clk edge: the read returns
-  the value before the write.
 
 ``RX_DELAY<i>`` resets to a minimum of 31 and a maximum of 0. After each
 codeword delivered on lane i, the minimum and maximum are updated with the
 delay from the lane's elastic-buffer read of packet B to packet A in the port
-register. A clear returns both fields to their reset values. In normal
-operation both read 22.
+register. A clear returns both fields to their reset values before the
+delays of codewords on H+2 or later are taken. In normal operation both read
+22.
 
 Lane enable and disable
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -228,9 +234,10 @@ receive side then starts lock acquisition. ``ltx_ready<i>`` rises at most 40
 core cycles after the write response. The receive port delivers the first
 packet after codeword lock.
 
-To disable lane i, clear bit i. From the next core cycle the top ignores the
-lane's outputs, ``ltx_ready<i>`` and ``lrx_valid<i>`` are low, and the lane is
-reset and its clocks gated. Codewords of the lane that were in the top are
+To disable lane i, clear bit i. From edge H+7, one core cycle after
+``s_axi_bvalid`` rises, ``ltx_ready<i>`` is low and no packet A is loaded into
+``lrx_data<i>``. The top then ignores the lane's outputs, and the lane is reset
+and its clocks gated. Codewords of the lane that are still in the top are
 dropped. Other lanes are not disturbed.
 
 Order of requests that meet
@@ -239,7 +246,7 @@ Order of requests that meet
 ==============================================  ==================================================
 requests                                        outcome
 ==============================================  ==================================================
-counter increment and clear, one core cycle     counter is 1
+counter increment on H+2 or later of a clear    increment is counted after the clear
 counter increment and read                      read shows the value before the increment
 write and read of one register                  read shows the value before the write
 AW and W on different cycles                    write when both have arrived; order is free

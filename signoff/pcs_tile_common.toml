@@ -57,7 +57,7 @@ reason = "unused register bits read zero (Diadem-PCS interface, Registers): no r
 [[allow]]
 what = "unread_input"
 names = ["s_axi_wdata[8]", "s_axi_wdata[9]", "s_axi_wdata[10]", "s_axi_wdata[11]", "s_axi_wdata[12]", "s_axi_wdata[13]", "s_axi_wdata[14]", "s_axi_wdata[15]", "s_axi_wdata[16]", "s_axi_wdata[17]", "s_axi_wdata[18]", "s_axi_wdata[19]", "s_axi_wdata[20]", "s_axi_wdata[21]", "s_axi_wdata[22]", "s_axi_wdata[23]", "s_axi_wdata[24]", "s_axi_wdata[25]", "s_axi_wdata[26]", "s_axi_wdata[27]", "s_axi_wdata[28]", "s_axi_wdata[29]", "s_axi_wdata[30]", "s_axi_wdata[31]"]
-reason = "only LANE_ENABLE takes write data, bits 7:0 under s_axi_wstrb[0]; a write to an RC register clears it whatever the data (Diadem-PCS interface, Registers)"
+reason = "only LANE_ENABLE takes write data, bits 7:0 under s_axi_wstrb[0]; a write to a WC register clears it whatever the data (Diadem-PCS interface, Registers)"
 
 [[allow]]
 what = "latch"

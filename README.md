@@ -117,6 +117,16 @@ A clean `make signoff` of that commit in one piece has not run, so release
   IR drop are estimates.
 - `lock` is not applicable in a clone without the locked limits' source
   beside it.
+- tx_clk is timed at 1.3333 ns, which covers +25 ppm and not the +100 ppm of
+  rx_clk.
+- The bench runs every tx_clk at 750 MHz and measures no lock time. The
+  tx_clk range in the interface and the lock bound in the specification rest
+  on the RTL and on simulations of a copy of the bench that is not in the
+  repository. No lock bound is derived away from 750 MHz.
+- The first packet after a receive reset is always slipped, because the
+  gearbox starts from a zero word, so a line that is aligned at the release
+  takes the longest path to codeword lock (3,886 packets in those
+  simulations, where the reference model takes 72).
 
 ## Use
 
